@@ -1,0 +1,531 @@
+Umber-RRS interface
+===================
+
+Umber-RRS takes raw read data from sixteen NAND channel controllers, stages each codeword, sends it to one of six external LDPC decoders and, when decoding fails, escalates through shifted-threshold rereads, a multi-sense soft read and a die-parity rebuild. This document specifies what is seen at the ports of the top level ``umber_rrs`` and of the hardened slice ``umber_slice``, and the registers behind the AHB-Lite port. It is written to be verified from. Widths and codes are also given in ``rtl/umber_pkg.sv``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - Core clock, 850 MHz (1.176 ns). Every port except ``ahb_*`` is synchronous to its rising edge.
+   * - ``core_rst_n``
+     - in
+     - Core reset, active low, asynchronous to both clocks. It resets the whole ``core_clk`` domain of the controller, so the channel controllers, the decoder pool and the host buffer are reset with it.
+   * - ``hclk``
+     - in
+     - Fabric clock, 400 MHz (2.5 ns), asynchronous to ``core_clk``. Only ``ahb_*`` ports use it.
+   * - ``hresetn``
+     - in
+     - Fabric reset, active low, asynchronous.
+
+Normal operation
+----------------
+
+A codeword is an 18,432-bit LDPC codeword. One read of it from NAND gives one plane of 144 beats of 128 bits (576 words of 32 bits). A hard codeword is one plane. A soft codeword is three planes of the same page (hard, first soft and second soft) from one multi-sense read, 432 beats.
+
+The block tracks each codeword in an entry of the slice that serves its channel. Channel ``c`` belongs to slice ``c / 4`` and is lane ``c % 4`` there. An entry is identified by an 11-bit tag: bits [10:8] are the source (slices 0 to 3, rebuild engine 4) and bits [7:0] are the entry number. Each slice has ``TRACKED_CODEWORDS`` entries, numbered from 0.
+
+Each codeword goes through these steps, in order, and retires at the first successful decode:
+
+1. The channel controller sends a host read plane. The block sends it as a hard codeword to a hard decoder port.
+2. While decoding fails and fewer than ``REREAD_STEPS`` rereads have been made, the block issues a reread command with the next step number (1, 2, ...) and the die's offsets from the retry table. The returned plane is sent as a hard codeword.
+3. After the last failed reread, the block issues a multi-sense command. The three returned planes are sent as one soft codeword to a soft decoder port.
+4. When soft decoding fails, the codeword is rebuilt from die parity. The rebuild engine reads the same die index and row on the other fifteen channels, XORs the fifteen planes and sends the result as a hard codeword from source 4, and beat for beat to the host buffer on ``rb_*``. The slice entry is freed when the rebuild engine accepts the request.
+
+A status from a decoder is the only event that moves a codeword on. An entry is never reused before the status of its last dispatch has returned.
+
+Channel read streams
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``ch_data``
+     - 16 x 32
+     - in
+     - Channel ``c`` uses bits [32c+31:32c].
+   * - ``ch_sop``
+     - 16
+     - in
+     - Start of plane. Marks the header word.
+   * - ``ch_valid``
+     - 16
+     - in
+     - Word valid.
+   * - ``ch_ready``
+     - 16
+     - out
+     - Word accepted when ``ch_valid`` and ``ch_ready`` are both high at a rising edge.
+   * - ``ch_admit``
+     - 16
+     - out
+     - One-cycle pulse, one credit for one host read plane on that channel.
+
+A plane is a header word with ``ch_sop`` high followed by 576 data words with ``ch_sop`` low. Data word ``k`` of a plane is bits [32(k%4)+31:32(k%4)] of beat ``k/4``. Words of one plane are contiguous on their channel, but valid may drop between words.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Kinds
+   * - [31:29]
+     - kind: 0 host read, 1 reread, 2 multi-sense hard plane, 3 first soft plane, 4 second soft plane, 5 stripe member
+     - all
+   * - [21:18]
+     - die within the channel
+     - 0
+   * - [17:0]
+     - row
+     - 0
+   * - [7:0]
+     - entry number, or member identifier, copied from the command
+     - 1 to 5
+
+Other bits are zero. A host read plane may start only against a credit. The block gives at most one credit at a time on a channel, and gives one only when ``ENABLE`` is set and it holds a free entry and a plane buffer for it. A credit is used by the next host header on that channel. A host plane sent without a credit is accepted and discarded, and ``HOST_DROPPED`` of the slice counts it. Planes of kinds 1 to 5 answer commands that the block issued on ``rr_*`` of the same channel, and the block has their buffers reserved before it issues the command. Reread and member data are therefore never held behind host reads, and a full entry table does not stop a channel.
+
+``ch_ready`` may be low at a header and for single cycles within a plane while the staging write port is taken, but a plane that has started always completes. A header of kinds 1 to 5 whose entry or member has no command outstanding on that channel is accepted and discarded, and counted in ``HOST_DROPPED``.
+
+Reread commands
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``rr_cmd``
+     - 16 x 64
+     - out
+     - Command for channel ``c`` in bits [64c+63:64c].
+   * - ``rr_valid``
+     - 16
+     - out
+     - Command valid. It stays high, with the command unchanged, until accepted.
+   * - ``rr_ready``
+     - 16
+     - in
+     - Command accepted when both are high.
+
+.. list-table:: Command fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:62]
+     - opcode: 0 reread, 1 multi-sense, 2 stripe member read
+   * - [61:58]
+     - reread step, 1 to 15; zero for the other opcodes
+   * - [57:50]
+     - entry number, or member identifier ``0xF0 + lane`` for a member read
+   * - [49:46]
+     - die within the channel
+   * - [45:28]
+     - row
+   * - [27:0]
+     - seven signed 4-bit threshold offsets from the retry table, offset ``k`` in bits [4k+3:4k]; zero for a member read
+
+A reread is answered by one plane of kind 1, a multi-sense read by three planes of kinds 2, 3 and 4 in any order, and a member read by one plane of kind 5. Each carries the command's entry or member field. The channel controller applies the step to the offsets. Commands on one channel are issued in the order the block decides, and answers may return in any order and between host planes.
+
+Decoder links
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``dec_data``
+     - 6 x 128
+     - out
+     - Beat for port ``p`` in bits [128p+127:128p].
+   * - ``dec_tag``
+     - 6 x 11
+     - out
+     - Tag of the codeword, bits [11p+10:11p].
+   * - ``dec_last``
+     - 6
+     - out
+     - Last beat of the codeword.
+   * - ``dec_valid``
+     - 6
+     - out
+     - Beat valid. Held with the beat unchanged until accepted.
+   * - ``dec_ready``
+     - 6
+     - in
+     - Beat accepted when both are high. The decoder may drop it at any time.
+   * - ``dec_sts_valid``
+     - 6
+     - in
+     - Decode status valid.
+   * - ``dec_sts_ready``
+     - 6
+     - out
+     - Status accepted when both are high.
+   * - ``dec_sts_tag``
+     - 6 x 11
+     - in
+     - Tag of the decoded codeword.
+   * - ``dec_sts_ok``
+     - 6
+     - in
+     - 1 when decoding succeeded.
+
+Ports 0 to 3 take hard codewords (144 beats) and ports 4 and 5 soft codewords (432 beats: beats 0 to 143 of the hard plane, then of the first soft plane, then of the second). A port carries one codeword at a time, with all its beats in order and ``dec_last`` on the final one. A hard codeword goes to the lowest-numbered idle hard port, and a soft codeword to port 4 before port 5. A decoder returns exactly one status for each codeword, after it has accepted the last beat, on the status input of the same port number.
+
+With ``dec_ready`` held high, a codeword's beats arrive on consecutive cycles: a soft codeword spans 432 cycles from first to last beat. When a port accepts the last beat of a codeword while another codeword of its class is waiting and no other source requests that class, the next codeword's first beat is valid on that port no more than 8 cycles later. Inside, that is a grant-to-first-beat bound of 6 cycles, which an assertion in the RTL holds.
+
+Rebuilt data
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``rb_data``
+     - 128
+     - out
+     - Rebuilt beat, the XOR of the fifteen member planes' beats of the same number.
+   * - ``rb_tag``
+     - 11
+     - out
+     - Tag of the codeword that failed, as it was when the rebuild was requested.
+   * - ``rb_last``
+     - 1
+     - out
+     - Beat 143.
+   * - ``rb_valid``
+     - 1
+     - out
+     - Beat valid, held until accepted.
+   * - ``rb_ready``
+     - 1
+     - in
+     - Beat accepted when both are high.
+
+The same beats go to a hard decoder port with tag ``{4, sequence}``, where the sequence counts rebuilds from zero after reset. The two outputs advance together, so a low ready on either holds both.
+
+AHB-Lite
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+   * - ``ahb_hsel``
+     - 1
+     - in
+   * - ``ahb_haddr``
+     - 16
+     - in
+   * - ``ahb_htrans``
+     - 2
+     - in
+   * - ``ahb_hwrite``
+     - 1
+     - in
+   * - ``ahb_hsize``
+     - 3
+     - in
+   * - ``ahb_hwdata``
+     - 32
+     - in
+   * - ``ahb_hready``
+     - 1
+     - in
+   * - ``ahb_hrdata``
+     - 32
+     - out
+   * - ``ahb_hreadyout``
+     - 1
+     - out
+   * - ``ahb_hresp``
+     - 1
+     - out
+
+The port is an AHB-Lite slave of 32-bit words. A NONSEQ or SEQ transfer with ``ahb_hsel`` and ``ahb_hready`` high is taken. Registers in the fabric domain answer with no wait state. Registers and tables in the core domain are reached through a request and acknowledge handshake, so their transfers take wait states. A transfer gets the two-cycle ERROR response when its size is not a word, its address is not mapped, it writes a read-only location, or the core domain is in reset. An ERROR transfer has no effect, with the one exception given under Resets.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Domain
+     - Description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5252_0001
+     - fabric
+     - Block and revision, 1 for base and 2 for final.
+   * - 0x0004
+     - ``CORE_STATE``
+     - RO
+     - 0x1
+     - fabric
+     - Bit 0 is set while the core domain is in reset.
+   * - 0x0100
+     - ``CONTROL``
+     - RW
+     - 0x0000_0102
+     - core
+     - Bits [3:0] ``REREAD_STEPS``, the number of rereads before a multi-sense read (0 goes straight to it). Bit 8 ``ENABLE``: credits are given only while it is set.
+   * - 0x0108
+     - ``REBUILD_DONE``
+     - RO
+     - 0
+     - core
+     - Rebuilt codewords whose decode succeeded, 16 bits, wrapping.
+   * - 0x010C
+     - ``FAIL_COUNT``
+     - RO
+     - 0
+     - core
+     - Rebuilt codewords whose decode failed, 16 bits, wrapping.
+   * - 0x0110
+     - ``FAIL_LOG``
+     - RO, read pops
+     - 0
+     - core
+     - Oldest logged failure: bit 31 valid, [25:24] slice, [23:22] lane, [21:18] die, [17:0] row. Eight deep. A failure with the log full is counted but not logged. Reading an empty log returns 0.
+   * - 0x0114
+     - ``STRAY_STATUS``
+     - RO
+     - 0
+     - core
+     - Statuses with source 5 to 7, or for the rebuild engine while it awaits none or another sequence, 16 bits.
+   * - 0x0200 + 0x20s
+     - ``ENTRIES_IN_USE``
+     - RO
+     - 0
+     - core
+     - Entries of slice ``s`` in use, including those held by a credit.
+   * - 0x0204 + 0x20s
+     - ``SLICE_STRAY``
+     - RO
+     - 0
+     - core
+     - Statuses for an entry of slice ``s`` that has no dispatch outstanding, 16 bits.
+   * - 0x0208 + 0x20s
+     - ``HOST_DROPPED``
+     - RO
+     - 0
+     - core
+     - Planes discarded by slice ``s``, 16 bits.
+   * - 0x020C + 0x20s
+     - ``RETIRED``
+     - RO
+     - 0
+     - core
+     - Codewords of slice ``s`` retired after a successful decode, 16 bits.
+   * - 0x1000 + 0x100s + 4d
+     - ``RETRY``
+     - RW
+     - none
+     - core
+     - Retry table of slice ``s``, die ``d = 16 lane + die``, bits [27:0]. SRAM, not reset.
+   * - 0x2000 + 0x800s + 8e + 4w
+     - ``CONTEXT``
+     - RO
+     - none
+     - core
+     - Word ``w`` of the 64-bit record of entry ``e`` of slice ``s``.
+
+.. list-table:: Context record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [17:0]
+     - row
+   * - [21:18]
+     - die
+   * - [23:22]
+     - lane
+   * - [26:24]
+     - first plane buffer
+   * - [37:27]
+     - tag
+   * - [62:38]
+     - zero
+   * - [63]
+     - entry in use; the other fields of a free entry are those it last held
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Staging read and write on one bank in one cycle
+     - Cannot happen. The read is served and the write goes to another bank or waits a cycle in its lane's spare beat. A dispatch never stalls for a write.
+   * - Two decoder statuses for one slice in one cycle
+     - One is accepted and the other waits with ``dec_sts_ready`` low. Each is delivered exactly once. The order between them is free.
+   * - A status for an entry with no dispatch outstanding
+     - Accepted and discarded. ``SLICE_STRAY`` counts it, or ``STRAY_STATUS`` for the rebuild source and sources 5 to 7.
+   * - AHB write to the retry table while the slice reads it
+     - The slice's read is served first and the write waits. Each command carries the table entry whole, old or new, and on one channel a command never carries the old value after one has carried the new.
+   * - AHB read of the context table while the sequencer updates it
+     - The read returns the whole record from before or after the update.
+   * - Requests of several sources in one cycle
+     - At most one grant a cycle. Sources are taken in round-robin order starting after the last granted source. A source is passed over when it requests no class whose destination has an idle unit, or already has two granted streams outstanding. Within a source the order is soft, hard, rebuild member.
+   * - Soft ports busy while hard codewords wait
+     - Hard codewords are granted to idle hard ports. A waiting soft codeword does not hold back its slice's hard codewords.
+   * - A rebuild request while a rebuild runs
+     - It waits. The engine runs one rebuild at a time, from acceptance until the status of the rebuilt codeword returns, and then takes the next request in round-robin order of slices.
+   * - ``ch_admit`` and host planes
+     - One credit at a time on a channel. The block keeps the entry and buffer behind a credit until its plane has arrived.
+   * - Two codewords of one slice granted back to back
+     - The second's first beat follows the first's last beat with no idle cycle, when the ports are ready.
+
+Resets
+------
+
+A reset of one domain leaves the other running. Each domain stretches its internal reset, so that the crossing between them is at rest on both sides before either leaves reset.
+
+**Core reset alone.** Within 4 ``core_clk`` cycles after ``core_rst_n`` falls, every core port refuses transfers: ``ch_ready``, ``rr_valid``, ``dec_valid``, ``dec_sts_ready``, ``rb_valid`` and ``ch_admit`` are low, and they stay low until the internal reset ends, between 16 and 32 cycles after ``core_rst_n`` rises. From then on the ports work normally. Every entry is free, ``CONTROL`` and the counters have their reset values, the failure log is empty and the rebuild sequence is 0. The retry table keeps its contents, and the context records are stale. Credits are given again on every channel. An AHB transfer to the core domain while it is in reset gets ERROR. A transfer already in flight when the core reset begins also gets ERROR. A register write so answered has no effect, but a retry-table write so answered may have been written, so software rewrites the retry table after a core reset.
+
+**Fabric reset alone.** While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. For up to 8 ``hclk`` cycles after ``hresetn`` rises the AHB unit stays in reset, and a transfer taken then is held with ``ahb_hreadyout`` low until the reset ends and is then performed normally. A core-domain access in flight when ``hresetn`` falls is completed inside the core and its response is dropped. Core traffic is not disturbed, and ``CONTROL`` keeps its value.
+
+Slice ports
+-----------
+
+``umber_slice`` is placed four times with no parameter override. It has the ``ch_*`` and ``rr_*`` ports of its four channels (``ch_data`` 128 bits, ``rr_cmd`` 256 bits, the others 4 bits), with the same meaning as at the top. Every slice output comes from a register beside its pin, and every input goes into one, so a slice boundary costs one cycle. The top adds no register at a slice pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``core_clk``
+     - 1
+     - in
+     - Core clock.
+   * - ``core_rst_n``
+     - 1
+     - in
+     - Synchronous reset from the top's reset pipeline, active low.
+   * - ``slice_id``
+     - 2
+     - in
+     - Tag source of this slice, tied at the top.
+   * - ``cfg_enable``, ``cfg_steps``
+     - 1, 4
+     - in
+     - ``ENABLE`` and ``REREAD_STEPS`` from ``CONTROL``, static between writes.
+   * - ``dsp_data``, ``dsp_tag``, ``dsp_last``, ``dsp_valid``
+     - 128, 11, 1, 1
+     - out
+     - Slice link to the crossbar, 140 bits.
+   * - ``dsp_ready``
+     - 1
+     - in
+     - Link ready.
+   * - ``dsp_req``
+     - 3
+     - out
+     - One bit a class: [0] hard, [1] soft, [2] rebuild member.
+   * - ``dsp_req_tag``
+     - 3 x 8
+     - out
+     - Entry number of each class's candidate, bits [8c+7:8c].
+   * - ``dsp_req_urgent``
+     - 1
+     - out
+     - Urgent class of the final revision; 0 in the base revision.
+   * - ``dsp_gnt``
+     - 3
+     - in
+     - One-cycle grant of one class.
+   * - ``sts_valid``, ``sts_entry``, ``sts_ok``
+     - 1, 8, 1
+     - in
+     - Decoder status for an entry of this slice, one a cycle, always taken.
+   * - ``rbq_valid``, ``rbq_entry``, ``rbq_lane``, ``rbq_die``, ``rbq_row``
+     - 1, 8, 2, 4, 18
+     - out
+     - Rebuild request.
+   * - ``rbq_ready``
+     - 1
+     - in
+     - Rebuild request accepted; the entry is then free.
+   * - ``rbm_valid``, ``rbm_die``, ``rbm_row``, ``rbm_skip``
+     - 1, 4, 18, 4
+     - in
+     - One-cycle order to read the stripe members of a rebuild on every lane whose ``rbm_skip`` bit is clear.
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - 1, 1, 10, 32
+     - in
+     - One-cycle configuration access.
+   * - ``cfg_done``, ``cfg_rdata``
+     - 1, 32
+     - out
+     - One-cycle completion, with read data.
+   * - ``age_tick``
+     - 1
+     - in
+     - Ageing tick of the final revision; unused in the base revision.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 8, 8
+     - in, in, out
+     - Scan enable and the slice's part of the eight core chains.
+
+**Requests and grants.** A class's request bit and its entry stay unchanged until that class is granted. When ``dsp_gnt[c]`` is high in cycle T, ``dsp_req[c]`` and its entry may still show the granted candidate in cycles T and T+1, and show the next candidate, or no request, from cycle T+2. The arbiter ignores them in T and T+1. The first beat of a stream granted in cycle T is on ``dsp_*`` no later than T+3 when the slice sends nothing else, and right after the previous stream's last beat otherwise. Streams leave in grant order. At most two granted streams are outstanding at a slice.
+
+**Rebuild members.** Member planes are sent as rebuild-class streams tagged ``{slice_id, 0xF0 + lane}``. The rebuild engine sends the next ``rbm_valid`` only after it has received all fifteen members of the current rebuild.
+
+**Configuration.** ``cfg_addr`` is a word address inside the slice: 0x000 to 0x03F the retry table (die ``16 lane + die``), 0x040 to 0x043 ``ENTRIES_IN_USE``, ``SLICE_STRAY``, ``HOST_DROPPED`` and ``RETIRED``, and 0x200 + 2e + w the context table. Only the retry table is written. ``cfg_done`` follows each access within 16 cycles, and the top issues one access at a time.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``scan_en``
+     - 1
+     - in
+     - Shift enable. It also enables every clock gate.
+   * - ``test_mode``
+     - 1
+     - in
+     - Held at 1 in scan modes. It bypasses the reset synchronisers.
+   * - ``scan_in``
+     - 9
+     - in
+     - Chains 0 to 7 on ``core_clk``, through the four slices in series, and chain 8 on ``hclk``.
+   * - ``scan_out``
+     - 9
+     - out
+     - Chain outputs. They are 0 in the RTL and driven once scan is inserted.

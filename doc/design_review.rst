@@ -1,0 +1,71 @@
+Umber-RRS design review
+=======================
+
+The plan was reviewed once, before any design work, from the requirements and the plan alone. Concrete cases were worked through it step by step and its budgets were recomputed, and only faults that could be shown with a failing case were reported. Each fix is now part of the Umber-RRS specification. The last column names the test or run that covers the finding. None of them had been run when this table was written, and their results are kept in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With a register on both sides of every slice pin, the chain from grant to first beat for slice 0 is grant, top grant pin, slice input, slice output, top link pin, band stage and port register. That is 7 cycles against the bound of 6.
+     - Serious
+     - Slice ports are registered on the slice side only, and the staging read starts at the grant. The chain is 5 cycles, with one spare for a band register slice on the links of slices 0 and 3.
+     - RTL assertion on grant to first beat. ``FIGURE port_turnaround_cycles`` in ``+test=workload``. Placed timing of the grant and link paths of slices 0 and 3.
+   * - 2
+     - All four slices have a soft codeword queued. Soft ports 4 and 5 serve slices 0 and 1 for 432 cycles, and slices 2 and 3 send nothing although hard codewords are staged and hard ports 0 to 3 are idle.
+     - Serious
+     - One candidate for each destination class and a request bit for each class. The slice streams whichever class is granted.
+     - ``+test=soft_busy``
+   * - 3
+     - Staging held exactly two triples. Codeword A fills buffers 0 to 2 while B drains 3 to 5 to a busy soft port, and hard planes on the other three channels find no buffer and stop in mid-plane for 432 to 864 cycles.
+     - Serious
+     - Seven plane buffers (252 of 256 rows a bank). Buffers are reserved before data can arrive, at command issue for rereads and by the ``ch_admit`` credit for host reads.
+     - ``+test=soft_busy``
+   * - 4
+     - A slice's next grant waited until its last beat reached the arbiter. This left 4 to 6 idle link cycles a codeword, about 97% of one beat per cycle, so staging filled and the channels were throttled.
+     - Moderate
+     - Tag-matched crossbar. A port takes only beats with its granted tag, and a source may hold one granted stream ahead.
+     - ``+test=workload``, no idle link cycle between back-to-back codewords of one slice
+   * - 5
+     - The arbiter could grant a slice the rebuild engine, but the crossbar had only the six decoder outputs, so member beats never reached the accumulators.
+     - Moderate
+     - A seventh crossbar output, a 4:1 mux of the slice links, whose wires are counted in the east half of the north band.
+     - ``+test=rebuild``
+   * - 6
+     - A core reset in mid-stream leaves a decoder holding 200 beats with no last flag, and a late status for entry 3 of slice 0 matches the new codeword given entry 3 after the reset.
+     - Serious
+     - ``core_rst_n`` resets the whole ``core_clk`` domain of the controller, so the channel controllers, decoder pool and host buffer are reset with it. The testbench's models reset with it too.
+     - ``+test=core_reset``
+   * - 7
+     - An AHB write raises its request as a core reset of 3 to 6 cycles begins. The core leaves reset with the request still high, performs the write and acknowledges a transfer that was already answered with ERROR. With a toggle handshake, the last access would replay after every core reset.
+     - Serious
+     - Each domain stretches its internal reset (at least 16 ``core_clk`` and 5 ``hclk`` cycles) so that the handshake is at rest on both sides. An access in flight at a core reset gets ERROR and has no effect.
+     - ``+test=core_reset`` and ``+test=ahb_reset``, each with an access in the first cycle after the reset ends
+   * - 8
+     - All 128 entries wait on reread data, and a channel has a new host plane ahead of a reread plane on its in-order stream. The host plane needs an entry, ready stays low, and no entry is ever freed.
+     - Serious
+     - Admission is separate from ready. ``ch_admit`` credits new host planes, and reread and member data always flow.
+     - ``+test=table_full`` and the Murphi message model
+   * - 9
+     - A register behind a clock gate whose enable is low during reset gets no clock edge and keeps stale state, such as an age counter gated by the tick.
+     - Moderate
+     - The clock-gate wrapper forces its enable on during its domain's reset.
+     - Four-state reset simulation, no control output unknown after reset
+   * - 10
+     - With taps along a trunk from the west, the ``rb_*`` registers at the east end arrive about 105 ps after the mean set by the ``dec_*`` registers at the centre, outside the sign-off window for port registers.
+     - Serious
+     - The clock is carried unloaded to the die centre and split into arms of equal delay.
+     - Sign-off timing, check clocks, at every corner for the top. Flat timing across both levels.
+   * - 11
+     - With one source point per bump at about 50 um pitch, the drop read 2.7% even at a lower power density than this design's, more than the top's share, while the first split gave the slice five times what a block needed.
+     - Moderate
+     - Sources are points on the M9 straps under each bump. The limit is shared as 0.8% in the slice and 2.2% at the top.
+     - Sign-off ir at both levels with the stated sources
+
+A later change to the architecture is reviewed in the same way and its findings are added to this table.

@@ -1,0 +1,146 @@
+Umber-RRS integration
+=====================
+
+Umber-RRS is delivered as one hard block, ``umber_rrs``, with its four slices (``umber_slice``) placed inside it. It sits between the flash channel controllers on its south edge and the decoder pool on its north edge, takes AHB-Lite, clocks, resets and scan on its west edge, and sends rebuilt data to the host buffer from its east edge. Ports, protocols and registers are specified in the Umber-RRS interface document, and sizes, floorplan and clocking in the Umber-RRS specification.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Notes
+   * - ``core_clk``
+     - 850 MHz (1,176 ps)
+     - Every port except ``ahb_*`` is synchronous to it. Its insertion delay inside the block is carried in the Liberty view.
+   * - ``hclk``
+     - 400 MHz (2,500 ps)
+     - Asynchronous to ``core_clk``. Only ``ahb_*`` uses it.
+   * - ``core_rst_n``
+     - asynchronous, active low
+     - Reset of the whole ``core_clk`` domain of the controller.
+   * - ``hresetn``
+     - asynchronous, active low
+     - Reset of the AHB-Lite fabric.
+
+Every register inside the block is reset synchronously, so both clocks must run while their resets are asserted. A reset must be held low for at least two cycles of its own clock so that its synchroniser sees it. ``core_rst_n`` must also reset the channel controllers, the decoder pool and the host buffer, because the block's tags and streams do not survive a core reset on their own. A reset of either domain alone is allowed at any time, and the other domain keeps running. The port behaviour during and after each reset is given in the Resets section of the interface document.
+
+At power-up the sequence is:
+
+1. Start both clocks.
+2. Assert ``core_rst_n`` with the rest of the core domain, and ``hresetn``.
+3. Release the two resets in either order.
+4. Read ``CORE_STATE`` until bit 0 is clear, write the retry table of every slice, then set ``ENABLE`` in ``CONTROL``.
+
+After a core reset alone, software repeats step 4, because ``CONTROL`` returns to its reset value and a retry-table write in flight at the reset may or may not have taken effect.
+
+Port timing
+-----------
+
+The budgets below are the time used outside the block, counted from the mean clock arrival at the block's port registers. The Liberty view carries that arrival, so the chip's timing uses the budgets as given. Minimum delays outside are taken as zero, so hold inside the block is met for any chip path. Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load, and a heavier load outside must be buffered by the chip.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``ch_*``, ``rr_*``
+     - ``core_clk``
+     - 530
+     - 530
+   * - ``dec_*``
+     - ``core_clk``
+     - 590
+     - 590
+   * - ``rb_*``
+     - ``core_clk``
+     - 640
+     - 640
+   * - ``ahb_*``
+     - ``hclk``
+     - 1,000
+     - 1,000
+
+The reset inputs are asynchronous and have no budget outside. Inside, their path to the synchroniser is bounded by a maximum delay of one core clock period. ``scan_en`` and ``test_mode`` are static in functional mode.
+
+In shift mode both clocks run at 100 MHz (10 ns), ``scan_en`` and ``test_mode`` are held at 1, and ``scan_in`` and ``scan_out`` have 4 ns each way (40% of the period). The other ports carry no test data in shift mode and must be held at a stable value.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Use
+   * - ``scan_in``, ``scan_out``
+     - 9, 9
+     - Chains 0 to 7 on ``core_clk``, chain 8 on ``hclk``
+   * - ``scan_en``
+     - 1
+     - Shift enable. It also enables every clock gate.
+   * - ``test_mode``
+     - 1
+     - Held at 1 in scan. It bypasses the reset synchronisers, so the internal resets follow ``core_rst_n`` and ``hresetn`` directly.
+
+Every flip-flop is on a chain (full scan). The core chains run through the west end, slices 0, 1, 3 and 2, and back to the west edge, and the ``hclk`` chain stays in the AHB-Lite unit. Chain lengths are those of the hand-off netlist. In the RTL, ``scan_out`` is 0, and it is driven only in the netlist once scan is inserted.
+
+Ties
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional mode
+   * - ``test_mode``
+     - Tied to 0.
+   * - ``scan_en``
+     - Tied to 0.
+   * - ``scan_in``
+     - Tied to 0 when the chip's test controller does not drive it.
+   * - ``scan_out``
+     - May be left open.
+   * - ``ahb_hready``
+     - Driven by the fabric, or tied to ``ahb_hreadyout`` when this is the only slave.
+   * - ``dec_*``, ``ch_*``, ``rr_*``, ``rb_ready``
+     - Every input must be driven. No port may be left without its controller, decoder or host buffer.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout under ``build/``, for each revision. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - The whole block, slices included.
+   * - LEF
+     - Abstracts of ``umber_rrs`` and ``umber_slice``, with pins and obstructions.
+   * - Liberty
+     - Timing models of ``umber_rrs`` at the slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C) corners, one corner to a file.
+   * - Netlist
+     - Verilog of both levels after routing, with scan inserted.
+   * - SPEF
+     - Parasitics of both levels for each corner.
+   * - SDC
+     - The block's constraints for the functional and shift modes.
+   * - Pin order
+     - Each pin's edge, layer and position, written by the flow from the floorplan scripts.
+
+The SRAM models have a typical view only. Arcs that pass through an SRAM are derated by 10% and should be read as estimates.
+
+Revisions
+---------
+
+Two revisions are delivered. The base revision closes first, and the final revision adds deadline-aware escalation. The ``ID`` register tells them apart (revision 1 for base, 2 for final). The final revision keeps the base outline, partition shapes, pins and macro placement exactly, so a chip floorplan made with the base views takes the final views unchanged. Its timing differs inside the block, so the chip is timed again with the final Liberty.
+
+A comparison of the two revisions is delivered with the views. It lists the die outline, every pin (name, layer, shape and position) and every macro instance (cell, position and orientation) of both levels, and shows that they are the same in both.

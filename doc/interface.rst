@@ -222,7 +222,7 @@ Rebuilt data
      - in
      - Beat accepted when both are high.
 
-The same beats go to a hard decoder port with tag ``{4, sequence}``, where the sequence counts rebuilds from zero after reset. The two outputs advance together, so a low ready on either holds both.
+The same beats go to a hard decoder port with tag ``{4, sequence}``, where the sequence counts rebuilds from zero after reset. Both outputs are fed from one read of the accumulator, so a low ready on either one stops both within two beats.
 
 AHB-Lite
 --------
@@ -408,9 +408,9 @@ Resets
 
 A reset of one domain leaves the other running. Each domain stretches its internal reset, so that the crossing between them is at rest on both sides before either leaves reset.
 
-**Core reset alone.** Within 4 ``core_clk`` cycles after ``core_rst_n`` falls, every core port refuses transfers: ``ch_ready``, ``rr_valid``, ``dec_valid``, ``dec_sts_ready``, ``rb_valid`` and ``ch_admit`` are low, and they stay low until the internal reset ends, between 16 and 32 cycles after ``core_rst_n`` rises. From then on the ports work normally. Every entry is free, ``CONTROL`` and the counters have their reset values, the failure log is empty and the rebuild sequence is 0. The retry table keeps its contents, and the context records are stale. Credits are given again on every channel. An AHB transfer to the core domain while it is in reset gets ERROR. A transfer already in flight when the core reset begins also gets ERROR. A register write so answered has no effect, but a retry-table write so answered may have been written, so software rewrites the retry table after a core reset.
+**Core reset alone.** Within 4 ``core_clk`` cycles after ``core_rst_n`` falls, every core port refuses transfers: ``ch_ready``, ``rr_valid``, ``dec_valid``, ``dec_sts_ready``, ``rb_valid`` and ``ch_admit`` are low, and they stay low until the internal reset ends, between 16 and 32 cycles after ``core_rst_n`` rises. From then on the ports work normally. Every entry is free, ``CONTROL`` and the counters have their reset values, the failure log is empty and the rebuild sequence is 0. The retry table keeps its contents, and the context records are stale. Credits are given again on every channel. An AHB transfer to the core domain while it is in reset gets ERROR. A transfer already in flight when the core reset begins also gets ERROR. The fabric side sees the core reset begin and end through a synchroniser, up to 4 ``hclk`` cycles late, so a transfer in that window after the core ports have come back can still get ERROR. Software waits for ``CORE_STATE`` bit 0 to clear before its first access after a core reset. A register write so answered has no effect, but a retry-table write so answered may have been written, so software rewrites the retry table after a core reset.
 
-**Fabric reset alone.** While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. For up to 8 ``hclk`` cycles after ``hresetn`` rises the AHB unit stays in reset, and a transfer taken then is held with ``ahb_hreadyout`` low until the reset ends and is then performed normally. A core-domain access in flight when ``hresetn`` falls is completed inside the core and its response is dropped. Core traffic is not disturbed, and ``CONTROL`` keeps its value.
+**Fabric reset alone.** Within 3 ``hclk`` cycles after ``hresetn`` falls, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and they stay so while ``hresetn`` is low. For up to 8 ``hclk`` cycles after ``hresetn`` rises the AHB unit stays in reset, and a transfer taken then is held with ``ahb_hreadyout`` low until the reset ends and is then performed normally. A core-domain access in flight when ``hresetn`` falls is completed inside the core and its response is dropped. Core traffic is not disturbed, and ``CONTROL`` keeps its value.
 
 Slice ports
 -----------

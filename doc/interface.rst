@@ -37,7 +37,7 @@ Each codeword goes through these steps, in order, and retires at the first succe
 1. The channel controller sends a host read plane. The block sends it as a hard codeword to a hard decoder port.
 2. While decoding fails and fewer than ``REREAD_STEPS`` rereads have been made, the block issues a reread command with the next step number (1, 2, ...) and the die's offsets from the retry table. The returned plane is sent as a hard codeword.
 3. After the last failed reread, the block issues a multi-sense command. The three returned planes are sent as one soft codeword to a soft decoder port.
-4. When soft decoding fails, the codeword is rebuilt from die parity. The rebuild engine reads the same die index and row on the other fifteen channels, XORs the fifteen planes and sends the result as a hard codeword from source 4, and beat for beat to the host buffer on ``rb_*``. The slice entry is freed when the rebuild engine accepts the request.
+4. When soft decoding fails, the codeword is rebuilt from die parity. The rebuild engine reads the same die index and row on the other fifteen channels, XORs the fifteen planes and sends the result as a hard codeword from source 4, and beat for beat to the host buffer on ``rb_*``. The slice entry is freed when the request enters the slice's output register, which holds it until the rebuild engine accepts it.
 
 A status from a decoder is the only event that moves a codeword on. An entry is never reused before the status of its last dispatch has returned.
 
@@ -475,7 +475,7 @@ Slice ports
    * - ``rbq_ready``
      - 1
      - in
-     - Rebuild request accepted; the entry is then free.
+     - Rebuild request accepted.
    * - ``rbm_valid``, ``rbm_die``, ``rbm_row``, ``rbm_skip``
      - 1, 4, 18, 4
      - in

@@ -43,7 +43,7 @@ Staging buffers are reserved before data can arrive. The reread generator issues
 Rebuild
 ~~~~~~~
 
-A codeword whose soft decode fails is handed to the rebuild engine, and its slice entry is freed when the engine accepts it. The parity stripe is the same die index and row on all sixteen channels. The engine orders member reads on the fifteen other channels, takes their planes through the crossbar's rebuild output, and sends the XOR of the fifteen planes as a hard codeword from source 4. It runs one rebuild at a time, until the status of the rebuilt codeword returns.
+A codeword whose soft decode fails is handed to the rebuild engine. Its slice entry is freed once the request is in the slice's output register, which holds it until the engine accepts it. The parity stripe is the same die index and row on all sixteen channels. The engine orders member reads on the fifteen other channels, takes their planes through the crossbar's rebuild output, and sends the XOR of the fifteen planes as a hard codeword from source 4. It runs one rebuild at a time, until the status of the rebuilt codeword returns.
 
 Revisions
 ---------

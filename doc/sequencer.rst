@@ -1,0 +1,243 @@
+Escalation sequencer
+====================
+
+The sequencer (``umber_sequencer``) holds the escalation state of every codeword tracked by a slice. It gives host read credits, assigns plane buffers, offers staged codewords to dispatch, moves each codeword on when its decoder status returns, issues reread, multi-sense and stripe member commands, and hands failed codewords to the rebuild engine. Its ports are listed in ``rtl/slice/umber_sequencer.sv``. The slice ports and registers that it serves are specified in the interface document.
+
+Each slice has ``TRACKED_CODEWORDS`` entries (128 planned, 96 to 160 accepted). The state of an entry is held in flops, eight bits an entry, in groups of eight behind one clock gate each. The address, first plane buffer and tag of each codeword are held in the context table, a ``fakeram7_128x64`` (a ``fakeram_256x64`` above 128 entries) behind the project's SRAM wrapper.
+
+Entries
+-------
+
+.. list-table:: Entry states
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Left by
+   * - ``FREE``
+     - Not in use.
+     - A credit.
+   * - ``CREDIT``
+     - Held by a credit on one lane, with one plane buffer.
+     - The next host header on that lane.
+   * - ``READING``
+     - A read is outstanding or its planes are staged. The entry owns one buffer, or a triple for a multi-sense read.
+     - ``cand_take`` of its class.
+   * - ``OUT``
+     - Dispatched; the decoder status is outstanding.
+     - The status.
+   * - ``WAIT_REREAD``
+     - Failed; the next reread is due.
+     - Command issue.
+   * - ``WAIT_SENSE``
+     - Failed after the last reread; the multi-sense read is due.
+     - Command issue.
+   * - ``WAIT_REBUILD``
+     - Failed after the soft decode.
+     - Rebuild request issue.
+   * - ``REQUEST``
+     - The rebuild request is on ``rbq_*``.
+     - ``rbq_ready``, which frees the entry.
+
+Each entry also holds the number of rereads made (four bits) and whether its multi-sense read was made. A failed status moves an entry to ``WAIT_REREAD`` while fewer than ``cfg_steps`` rereads were made and no multi-sense read was made, to ``WAIT_SENSE`` when the multi-sense read is still to come, and to ``WAIT_REBUILD`` after it. ``cfg_steps`` is read when the status is processed, so a change of ``REREAD_STEPS`` applies to every later failure. A successful status frees the entry and increments ``retired_count``.
+
+A status is accepted only for an entry in ``OUT``. Any other status, including one for an entry number at or above ``TRACKED_CODEWORDS``, increments ``stray_count`` and changes nothing. Because ``OUT`` is left only by a status, an entry is never reused before the status of its last dispatch has returned.
+
+Plane buffers
+-------------
+
+The sequencer keeps a map of the seven plane buffers. A triple is buffers 0 to 2 or 3 to 5, and buffer 6 holds only hard planes.
+
+.. list-table:: Buffer states
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - ``EMPTY``
+     - Free.
+   * - ``RESERVED``
+     - Reserved for a command that the reread generator has not yet accepted.
+   * - ``WAITING``
+     - A credit, or an accepted command, may fill it.
+   * - ``FILLING``
+     - Its header was accepted, the plane is being written.
+   * - ``FULL``
+     - ``plane_done`` has been seen.
+   * - ``OFFERED``
+     - Presented on ``cand_*``.
+   * - ``DRAINING``
+     - Taken by dispatch, until ``release_valid``.
+
+A buffer records its owner (the entry number, or ``0xF0`` + lane for a member read), the lane and the plane kind that it expects. A header of lane *l* and kind *k* is accepted into the buffer in ``WAITING`` with the same lane and kind, and for kinds 1 to 5 with the owner equal to header bits [7:0]. A header that matches no buffer, including kinds 6 and 7, is dropped and counted in ``dropped_count``. A header of kinds 1 to 5 that arrives before the reread generator has accepted its command is therefore dropped.
+
+Reservation
+~~~~~~~~~~~
+
+Buffers are reserved before data can arrive, at most one reservation a cycle:
+
+* A credit takes one buffer and a free entry, and is given as ``admit[l]`` on a lane with no credit outstanding, while ``cfg_enable`` is set. Lanes are taken in round-robin order. A lane whose header is on ``plane_start_*`` in that cycle is passed over.
+* A reread or a member read takes one buffer. A multi-sense read takes a whole free triple, triple 0 before triple 1.
+* Single buffers are searched from buffer 6 down to buffer 0.
+* A credit has priority over a command in the same cycle, and a member read over a reread or a multi-sense read.
+
+Two rules keep a held credit from starving the other reads:
+
+* Credits never occupy both triples. A credit may take buffer 6, or a buffer of a triple when the other triple holds no credit. Every lane may hold a credit at once (buffer 6 and one triple), and the other triple always drains.
+* While a multi-sense read is next to issue and neither triple is free, no single plane is reserved in the triple that holds no credit. That triple drains and the multi-sense read takes it.
+
+Credits are given only with a reserved entry and buffer, so a host plane never waits for one. Rereads and member reads need one buffer of the draining triple or buffer 6, and buffers are released by dispatch, which does not depend on the channels. A full entry table therefore never holds back reread or member data (design review finding 8).
+
+Dispatch candidates
+~~~~~~~~~~~~~~~~~~~
+
+Each class has one candidate register, loaded when it is empty or taken in that cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Eligible
+     - Order
+   * - 0, hard
+     - A ``FULL`` buffer of a host read or a reread.
+     - Round robin over the buffers.
+   * - 1, soft
+     - A triple whose three buffers are ``FULL``.
+     - The triples alternate.
+   * - 2, rebuild member
+     - A ``FULL`` member buffer; ``cand_entry`` is ``0xF0`` + lane.
+     - Round robin over the buffers.
+
+``cand_take[c]`` moves the candidate's buffers to ``DRAINING`` and its entry to ``OUT``. Each buffer is freed by its own ``release_valid`` and may be reserved again from the next cycle. The next candidate of a class may be presented in the cycle after ``cand_take``.
+
+Tag lifecycle
+-------------
+
+The tag of an entry is ``{0, slice_id, entry}``. A codeword moves through the sequencer in this order:
+
+#. A free entry and a buffer are reserved and ``admit[l]`` pulses.
+#. The host header on lane *l* is accepted into that buffer. In the next cycle the entry moves to ``READING`` and its context record (row, die, lane, buffer, tag) is written.
+#. ``plane_done`` makes the plane a hard candidate. ``cand_take`` makes the entry ``OUT``.
+#. The status retires the entry, or queues it for a reread, the multi-sense read or a rebuild request.
+#. A reread or multi-sense command is built from the context record, with ``cmd_step`` one more than the rereads already made (zero for the multi-sense read). The record is written back with the new first buffer. The answer planes repeat steps 2 and 3, and a multi-sense read becomes a soft candidate when all three planes are done, whatever their order.
+#. A rebuild request carries the lane, die and row of the record on ``rbq_*``. The entry is freed in the cycle in which ``rbq_ready`` is seen.
+
+A member order (``rbm_valid``) marks a member read due on every lane whose ``rbm_skip`` bit is clear. Each is issued as soon as it has a buffer, with ``cmd_entry`` = ``0xF0`` + lane and the order's die and row. Its plane becomes a rebuild-class candidate. An order that arrives while members of the last order are still due is merged with them and replaces the die and row.
+
+State-update pipeline
+---------------------
+
+Every table is read as it stands at the start of a cycle. Entry and buffer states are written at the end of the cycle of their event, except for the four writes listed below, which land one cycle later. There are no bypasses. Events that address the same entry in one cycle cannot conflict, because each event requires a different entry state.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Stage
+     - Reads
+     - Writes
+   * - Status (the cycle after ``sts_valid``)
+     - Entry state, rereads and multi-sense flag of the entry, ``cfg_steps``
+     - Entry state, ``stray_count``, ``retired_count``
+   * - Header
+     - Buffer map
+     - Buffer map, host record register, ``dropped_count``
+   * - Host record (header + 1)
+     - Host record register
+     - Entry state, context table
+   * - Scanner
+     - Entry table, one group of eight a cycle
+     - Spare, command and rebuild slots
+   * - Credit
+     - Spare slot, buffer map, ``plane_start_*``
+     - Buffer map, ``admit``; the entry table one cycle later
+   * - Issue
+     - Command slot, member orders, buffer map
+     - Buffer map, issue register, context table read
+   * - Load (issue + 1)
+     - Issue register, context table output
+     - Command register, context table write-back, entry table
+   * - Command accepted
+     - ``cmd_valid``, ``cmd_ready``
+     - Reserved buffers become ``WAITING`` on the command's lane
+   * - Rebuild issue, load (+ 1)
+     - Rebuild slot, context table output
+     - Context table read, entry table, ``rbq_*``
+   * - Candidates, take, release
+     - Buffer map
+     - Candidate registers, buffer map, entry table
+
+The scanner steps through the entry table one group of eight entries a cycle (16 cycles for 128 entries), so no search covers more than eight entries. Each slot takes the first match of its group: a ``FREE`` entry for the spare slot, a ``WAIT_REREAD`` or ``WAIT_SENSE`` entry for the command slot and a ``WAIT_REBUILD`` entry for the rebuild slot.
+
+The stalls are:
+
+* A slot loads only when it is empty, and not in the cycle in which the entry table write of its last use lands. Loading it in that cycle would take the same entry again.
+* ``plane_start_ready`` is low in a load cycle of an entry command, whose write-back holds the context table port.
+* A command or rebuild request is not issued while a header is on ``plane_start_*`` or a host record is being written.
+* A command is issued only when the command register is free or accepted in that cycle, and no load is in progress. A rebuild request is issued only when ``rbq_*`` is free.
+
+The context table has one port. Its users, in priority order, are the write-back, the host record, a configuration read, a command read and a rebuild read. The SRAM output is valid only in the cycle after a read, and every read is used in exactly that cycle.
+
+A configuration read (``ctx_read_*``) returns word ``address[0]`` of the record of entry ``address[8:1]``, with bit 63 set while the entry is not ``FREE``. An entry number at or above ``TRACKED_CODEWORDS`` reads as zero. ``ctx_read_done`` follows within 12 cycles, because the read waits for at most one write-back and the headers and host records of the four lanes.
+
+The counters are 16 bits and wrap. ``entries_in_use`` counts entries in any state but ``FREE``, including those held by a credit. All four are updated one cycle after their events.
+
+Models
+------
+
+Two Murphi models in ``model/`` are checked by ``make model``, which builds each with rumur, compiles it with ``gcc -O2 -mcx16`` and fails on any error, a missed cover or a run longer than five minutes.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time (2 threads)
+   * - ``umber_tags.m``
+     - 2 entries, 2 lanes, 7 buffers, 0 or 1 reread step, one port of each class
+     - 1,447,820
+     - 94 s
+   * - ``umber_pipeline.m``
+     - 2 entries, 1 lane, one triple, 1 reread step
+     - 414,008
+     - 101 s
+
+**Tag lifecycle.** ``umber_tags.m`` models credits, host planes, rereads, the multi-sense read, dispatch to one hard, one soft and one rebuild port, status by tag, the rebuild request, member reads and the rebuilt codeword, which shares the hard port. Every message is an atomic rule, and a message that its receiver does not expect is an error. It checks that a buffer has one owner and holds exactly the planes of its entry's read, that a stream leaves with its own entry's tag and planes in order, that escalation follows the stated order, that a dispatch is outstanding exactly while its entry is ``OUT``, and that no entry is freed or reused before its status. The controller may stop sending host reads at any time. A liveness property requires that from every reachable state the table can drain to ``FREE`` and ``CREDIT`` entries with the rebuild engine idle, which covers design review finding 8. Covers show that a full table with host reads held and a waiting multi-sense read is reached. The model leaves out the valid and ready handshakes, the second and later slices of a stripe, and the scanner, and it takes the buffer search order of the RTL.
+
+**Pipeline.** ``umber_pipeline.m`` runs one clock cycle a rule, with the entry table, buffer map, slots, issue and load registers, command and rebuild request registers, candidates, credits and the context table with its one-cycle read latency, undefined output after an idle cycle and old-word read during a write. A status may arrive together with any one other input. It checks the properties above cycle by cycle, and that every command and rebuild request carries the row of its own entry from a valid context table read. It leaves out configuration reads of the context table (with them the run took 290 s), the second triple and buffer 6, the second lane, the round-robin orders, and more than two inputs in one cycle. Deadlock is checked in the tag model only.
+
+Findings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Counterexample
+     - Decision
+   * - A credit in the only free triple starves the multi-sense read
+     - With four buffers and credits free to take any buffer, two credits and a failed hard decode leave no triple once host reads stop (4,988 states). With seven buffers and two entries it needs a third entry, so the model keeps the rule.
+     - Credits never occupy both triples.
+   * - A held host header takes a credit given after it was sent
+     - A host header without a credit waits out a write-back. A credit is given on its lane in that cycle, and the header then takes it, so the plane sent with that credit is dropped instead.
+     - No credit on a lane whose header is on ``plane_start_*``.
+   * - A slot reloads the entry it just used
+     - With the entry table written one cycle after issue, the command slot reloads the same entry in the load cycle and a second reread follows.
+     - A slot does not load in the cycle in which its last use lands.
+
+Other decisions where the interface document is silent:
+
+* The status is registered once inside the sequencer, so it takes effect one cycle after ``sts_valid``.
+* A ``plane_done`` for a buffer that is not filling, and a ``release_valid`` for a buffer that is not draining, are ignored.
+* Kinds 6 and 7 are dropped and counted.
+* The entry table writes of a host record, a credit, a command and a rebuild request land one cycle after their decision, to keep the 128-way decode out of the buffer-map and header paths.
+
+Testbench scenarios
+~~~~~~~~~~~~~~~~~~~
+
+Each finding becomes a testbench run:
+
+#. Two lanes hold credits, host reads stop, and a codeword fails its hard decode with ``REREAD_STEPS`` = 0. The multi-sense read must be issued and the codeword must reach retirement or a rebuild request.
+#. A host header without a credit arrives on a lane while its credit is being given and ``plane_start_ready`` is low. It must be dropped and counted in ``HOST_DROPPED``, and the next host plane of that lane must use the credit.
+#. A reread is issued while the scanner group of its entry is being read. Exactly one reread command must follow for each failed hard decode, with steps 1, 2, ... in order.
+#. Every entry is taken, host reads are held, and reread and member data are returned behind them. The table must drain (design review finding 8).

@@ -95,7 +95,7 @@ A plane is a header word with ``ch_sop`` high followed by 576 data words with ``
 
 Other bits are zero. A host read plane may start only against a credit. The block gives at most one credit at a time on a channel, and gives one only when ``ENABLE`` is set and it holds a free entry and a plane buffer for it. A credit is used by the next host header on that channel. A host plane sent without a credit is accepted and discarded, and ``HOST_DROPPED`` of the slice counts it. Planes of kinds 1 to 5 answer commands that the block issued on ``rr_*`` of the same channel, and the block has their buffers reserved before it issues the command. Reread and member data are therefore never held behind host reads, and a full entry table does not stop a channel.
 
-``ch_ready`` may be low at a header and for single cycles within a plane while the staging write port is taken, but a plane that has started always completes. A header of kinds 1 to 5 whose entry or member has no command outstanding on that channel is accepted and discarded, and counted in ``HOST_DROPPED``.
+``ch_ready`` may be low for up to 16 cycles in a row from a header to the plane's fourth data word, while the block looks up the plane's buffer. After that it may be low for up to 8 cycles in a row while the staging write port is taken, which happens only when the four channels of a slice together come near one word a cycle each. A plane is never held for an entry or a buffer, so a plane that has started always completes. A header of kinds 1 to 5 whose entry or member has no command outstanding on that channel is accepted and discarded, and counted in ``HOST_DROPPED``.
 
 Reread commands
 ---------------
@@ -408,7 +408,7 @@ Resets
 
 A reset of one domain leaves the other running. Each domain stretches its internal reset, so that the crossing between them is at rest on both sides before either leaves reset.
 
-**Core reset alone.** Within 4 ``core_clk`` cycles after ``core_rst_n`` falls, every core port refuses transfers: ``ch_ready``, ``rr_valid``, ``dec_valid``, ``dec_sts_ready``, ``rb_valid`` and ``ch_admit`` are low, and they stay low until the internal reset ends, between 16 and 32 cycles after ``core_rst_n`` rises. From then on the ports work normally. Every entry is free, ``CONTROL`` and the counters have their reset values, the failure log is empty and the rebuild sequence is 0. The retry table keeps its contents, and the context records are stale. Credits are given again on every channel. An AHB transfer to the core domain while it is in reset gets ERROR. A transfer already in flight when the core reset begins also gets ERROR. The fabric side sees the core reset begin and end through a synchroniser, up to 4 ``hclk`` cycles late, so a transfer in that window after the core ports have come back can still get ERROR. Software waits for ``CORE_STATE`` bit 0 to clear before its first access after a core reset. A register write so answered has no effect, but a retry-table write so answered may have been written, so software rewrites the retry table after a core reset.
+**Core reset alone.** Within 6 ``core_clk`` cycles after ``core_rst_n`` falls, every core port refuses transfers: ``ch_ready``, ``rr_valid``, ``dec_valid``, ``dec_sts_ready``, ``rb_valid`` and ``ch_admit`` are low, and they stay low until the internal reset ends, between 16 and 32 cycles after ``core_rst_n`` rises. From then on the ports work normally. Every entry is free, ``CONTROL`` and the counters have their reset values, the failure log is empty and the rebuild sequence is 0. The retry table keeps its contents, and the context records are stale. Credits are given again on every channel. An AHB transfer to the core domain while it is in reset gets ERROR. A transfer already in flight when the core reset begins also gets ERROR. The fabric side sees the core reset begin and end through a synchroniser, up to 4 ``hclk`` cycles late, so a transfer in that window after the core ports have come back can still get ERROR. Software waits for ``CORE_STATE`` bit 0 to clear before its first access after a core reset. A register write so answered has no effect, but a retry-table write so answered may have been written, so software rewrites the retry table after a core reset.
 
 **Fabric reset alone.** Within 3 ``hclk`` cycles after ``hresetn`` falls, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and they stay so while ``hresetn`` is low. For up to 8 ``hclk`` cycles after ``hresetn`` rises the AHB unit stays in reset, and a transfer taken then is held with ``ahb_hreadyout`` low until the reset ends and is then performed normally. A core-domain access in flight when ``hresetn`` falls is completed inside the core and its response is dropped. Core traffic is not disturbed, and ``CONTROL`` keeps its value.
 

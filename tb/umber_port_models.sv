@@ -1,0 +1,394 @@
+package umber_port_models_pkg;
+
+  import umber_pkg::*;
+  import umber_tb_pkg::*;
+  import umber_reference_model_pkg::*;
+
+  class channel_model;
+    int channel;
+    prng random;
+
+    // pins driven into the block
+    logic [31:0] data;
+    bit sop;
+    bit valid;
+    bit rr_ready;
+
+    // test controls
+    int valid_percent;
+    int rr_ready_percent;
+    bit hold_answers;
+    bit hold_host;
+    int latency_min;
+    int latency_max;
+
+    codeword_record host_queue[$];
+    plane_record stray_queue[$];
+    plane_record answers[$];
+    longint answer_time[$];
+    plane_record current;
+    int word_index;
+    bit current_with_credit;
+    bit current_stray;
+    longint command_presented;
+    bit previous_rr_valid;
+    int ready_low_run;
+    int header_wait;
+    int planes_sent;
+
+    function new(int index);
+      channel = index;
+      random = new(64'(index) * 64'h1234_5678_9abc + 17);
+      valid_percent = 100;
+      rr_ready_percent = 100;
+      latency_min = 20;
+      latency_max = 120;
+      hold_answers = 0;
+      hold_host = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      data = 0;
+      sop = 0;
+      valid = 0;
+      rr_ready = 0;
+      host_queue.delete();
+      stray_queue.delete();
+      answers.delete();
+      answer_time.delete();
+      current = null;
+      word_index = 0;
+      current_with_credit = 0;
+      current_stray = 0;
+      command_presented = 0;
+      previous_rr_valid = 0;
+      ready_low_run = 0;
+      header_wait = 0;
+      planes_sent = 0;
+    endfunction
+
+    function bit idle();
+      return current == null && answers.size() == 0 && host_queue.size() == 0 && stray_queue.size() == 0;
+    endfunction
+
+    // one rising edge: what the block did with last cycle's pins, then this cycle's pins
+    function void clock(bit ready, bit admit, bit command_valid, logic [63:0] command);
+      plane_record new_answers[$];
+      int slot;
+
+      // command handshake
+      if (command_valid && !previous_rr_valid)
+        command_presented = core_cycle;
+      if (command_valid && rr_ready) begin
+        model.command(channel, command, command_presented, new_answers);
+        foreach (new_answers[index]) begin
+          slot = random.range(0, answers.size());
+          answers.insert(slot, new_answers[index]);
+          answer_time.insert(slot, core_cycle + random.range(latency_min, latency_max));
+        end
+        command_presented = core_cycle + 1;
+        note_progress();
+      end
+      previous_rr_valid = command_valid && !rr_ready;
+
+      // word handshake
+      if (valid && ready) begin
+        note_progress();
+        if (word_index == 0) begin
+          if (current_stray)
+            model.stray_header(current);
+          else if (current.kind == KIND_HOST) begin
+            model.credits[channel]--;
+            model.host_header(current);
+          end
+          else
+            model.answer_header(current);
+          header_wait = 0;
+        end
+        else begin
+          model.word_accepted(current);
+        end
+        word_index++;
+        if (word_index > WORDS_PER_PLANE) begin
+          current = null;
+          planes_sent++;
+        end
+      end
+
+      // a started plane may be held for single cycles only
+      if (valid && !ready && current != null) begin
+        if (word_index > 0) begin
+          ready_low_run++;
+          if (ready_low_run == 2)
+            report_error($sformatf("channel %0d held for two cycles inside a plane at data word %0d", channel, word_index - 1));
+          if (ready_low_run == 400)
+            report_error($sformatf("channel %0d held for 400 cycles inside a plane at data word %0d", channel, word_index - 1));
+        end
+        else begin
+          header_wait++;
+          if (header_wait == 400)
+            report_error($sformatf("channel %0d header of kind %0d held for 400 cycles", channel, current.kind));
+        end
+      end
+      else if (valid) begin
+        ready_low_run = 0;
+      end
+
+      // credits
+      if (admit) begin
+        model.credits[channel]++;
+        model.admits[channel]++;
+        if (model.credits[channel] > 1)
+          report_error($sformatf("channel %0d given a second credit before its first was used", channel));
+        if (!model.enable && core_cycle > model.control_cycle + 64)
+          report_error($sformatf("channel %0d given a credit while ENABLE is clear", channel));
+      end
+
+      // next plane
+      if (current == null)
+        start_plane();
+
+      // pins for the coming cycle; valid is held once raised
+      if (current != null) begin
+        if (!valid || ready)
+          valid = random.chance(valid_percent);
+        else
+          valid = 1;
+        sop = word_index == 0;
+        data = word_index == 0 ? current.header() : current.word(word_index - 1);
+      end
+      else begin
+        valid = 0;
+        sop = 0;
+        data = 0;
+      end
+      rr_ready = random.chance(rr_ready_percent);
+    endfunction
+
+    function void start_plane();
+      bit answer_ready;
+      bit host_ready;
+      codeword_record codeword;
+      answer_ready = !hold_answers && answers.size() != 0 && answer_time[0] <= core_cycle;
+      host_ready = !hold_host && host_queue.size() != 0 && model.credits[channel] > 0;
+      if (stray_queue.size() != 0 && (stray_queue[0].kind != KIND_HOST || model.credits[channel] == 0)) begin
+        current = stray_queue[0];
+        stray_queue.delete(0);
+        current_stray = 1;
+      end
+      else if (answer_ready && (!host_ready || random.chance(50))) begin
+        current = answers[0];
+        answers.delete(0);
+        answer_time.delete(0);
+        current_stray = 0;
+      end
+      else if (host_ready) begin
+        codeword = host_queue[0];
+        host_queue.delete(0);
+        current = model.new_plane(channel, KIND_HOST, 0, codeword.die, codeword.row);
+        current.codeword = codeword;
+        current_stray = 0;
+      end
+      word_index = 0;
+      ready_low_run = 0;
+      header_wait = 0;
+    endfunction
+
+    function void add_host(codeword_record codeword);
+      host_queue.push_back(codeword);
+    endfunction
+
+    function void add_stray(int kind, int field);
+      plane_record plane;
+      plane = model.new_plane(channel, kind, field, 1, 99);
+      stray_queue.push_back(plane);
+    endfunction
+  endclass
+
+  typedef struct {
+    logic [10:0] tag;
+    bit ok;
+    longint release_cycle;
+    bit held;
+  } status_entry_t;
+
+  class decoder_model;
+    int port;
+    prng random;
+
+    bit ready;
+    bit status_valid;
+    logic [10:0] status_tag;
+    bit status_ok;
+
+    // test controls
+    int ready_percent;
+    bit hold_first;
+    bit release_first;
+    int stall_sources;
+    bit hold_status;
+    int status_delay_min;
+    int status_delay_max;
+
+    dispatch_record current;
+    dispatch_record finished[$];
+    status_entry_t statuses[$];
+    longint first_valid_cycle;
+    bit first_valid_seen;
+    bit ready_high_since_first;
+    longint last_accept_cycle;
+    longint idle_since;
+    int codewords;
+
+    function new(int index);
+      port = index;
+      random = new(64'(index) * 64'h7777_1111 + 5);
+      ready_percent = 100;
+      hold_first = 0;
+      release_first = 0;
+      stall_sources = 0;
+      hold_status = 0;
+      status_delay_min = 8;
+      status_delay_max = 60;
+      reset();
+    endfunction
+
+    function void reset();
+      ready = 0;
+      status_valid = 0;
+      status_tag = 0;
+      status_ok = 0;
+      current = null;
+      finished.delete();
+      statuses.delete();
+      first_valid_seen = 0;
+      ready_high_since_first = 0;
+      last_accept_cycle = 0;
+      idle_since = core_cycle;
+      codewords = 0;
+    endfunction
+
+    function bit busy();
+      return current != null || first_valid_seen;
+    endfunction
+
+    function void push_status(logic [10:0] tag, bit ok, longint release_cycle);
+      status_entry_t entry;
+      entry.tag = tag;
+      entry.ok = ok;
+      entry.release_cycle = release_cycle;
+      entry.held = hold_status;
+      statuses.push_back(entry);
+    endfunction
+
+    function void release_statuses(bit only_failed);
+      foreach (statuses[index])
+        if (!only_failed || !statuses[index].ok)
+          statuses[index].held = 0;
+    endfunction
+
+    function int held_count();
+      int count;
+      count = 0;
+      foreach (statuses[index])
+        if (statuses[index].held)
+          count++;
+      return count;
+    endfunction
+
+    // one rising edge
+    function void clock(bit beat_valid, logic [127:0] beat, logic [10:0] tag, bit last, bit status_ready);
+      bit accepted;
+      dispatch_record done;
+
+      // status handshake
+      if (status_valid && status_ready) begin
+        model.status(port, status_tag, status_ok);
+        statuses.delete(0);
+        note_progress();
+      end
+
+      // beat handshake
+      if (beat_valid && current == null && !first_valid_seen) begin
+        first_valid_seen = 1;
+        first_valid_cycle = core_cycle;
+        ready_high_since_first = ready;
+      end
+      if (first_valid_seen && !ready)
+        ready_high_since_first = 0;
+      accepted = beat_valid && ready;
+      if (accepted) begin
+        note_progress();
+        last_accept_cycle = core_cycle;
+        if (current == null) begin
+          current = model.dispatch_start(port, tag, beat);
+          current.first_valid_cycle = first_valid_cycle;
+          release_first = 0;
+        end
+        model.dispatch_beat(current, beat, tag, last);
+        if (current.beats == current.beats_total || (!current.known && last)) begin
+          done = current;
+          done.ready_held = ready_high_since_first;
+          finished.push_back(done);
+          if (done.known)
+            push_status(tag, done.ok, core_cycle + random.range(status_delay_min, status_delay_max));
+          current = null;
+          first_valid_seen = 0;
+          idle_since = core_cycle;
+          codewords++;
+        end
+      end
+
+      // ready for the coming cycle
+      if (current == null && !first_valid_seen)
+        ready = hold_first ? release_first : (stall_sources == 0 && random.chance(ready_percent));
+      else if (current == null && first_valid_seen && (hold_first || stall_sources != 0))
+        ready = hold_first ? release_first : !stall_sources[tag[10:8]];
+      else if (current == null)
+        ready = random.chance(ready_percent);
+      else if (stall_sources[current.tag[10:8]])
+        ready = 0;
+      else
+        ready = random.chance(ready_percent);
+
+      // status for the coming cycle, held until taken
+      if (!status_valid || status_ready) begin
+        status_valid = 0;
+        if (statuses.size() != 0 && !statuses[0].held && statuses[0].release_cycle <= core_cycle) begin
+          status_valid = 1;
+          status_tag = statuses[0].tag;
+          status_ok = statuses[0].ok;
+        end
+      end
+    endfunction
+  endclass
+
+  class host_buffer_model;
+    prng random;
+    bit ready;
+    int ready_percent;
+    int beats;
+
+    function new();
+      random = new(64'h4242);
+      ready_percent = 100;
+      reset();
+    endfunction
+
+    function void reset();
+      ready = 0;
+      beats = 0;
+    endfunction
+
+    function void clock(bit beat_valid, logic [127:0] beat, logic [10:0] tag, bit last);
+      if (beat_valid && ready) begin
+        model.rb_beat(beat, tag, last);
+        beats++;
+        note_progress();
+      end
+      ready = random.chance(ready_percent);
+    endfunction
+  endclass
+
+endpackage

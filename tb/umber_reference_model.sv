@@ -1,0 +1,771 @@
+package umber_reference_model_pkg;
+
+  import umber_pkg::*;
+  import umber_tb_pkg::*;
+
+  typedef enum int {
+    CW_QUEUED,
+    CW_RECEIVING,
+    CW_DISPATCHED,
+    CW_AWAIT_COMMAND,
+    CW_AWAIT_REBUILD,
+    CW_REBUILDING,
+    CW_DONE
+  } codeword_stage_t;
+
+  typedef class codeword_record;
+  typedef class rebuild_record;
+
+  class plane_record;
+    int serial;
+    int channel;
+    int kind;
+    int field;
+    int die;
+    int row;
+    logic [31:0] seed;
+    int words;
+    bit complete;
+    codeword_record codeword;
+    rebuild_record rebuild;
+
+    function logic [31:0] header();
+      logic [31:0] value;
+      value = 0;
+      value[31:29] = kind[2:0];
+      if (kind == 0) begin
+        value[21:18] = die[3:0];
+        value[17:0] = row[17:0];
+      end
+      else begin
+        value[7:0] = field[7:0];
+      end
+      return value;
+    endfunction
+
+    function logic [31:0] word(int index);
+      return plane_word(seed, index);
+    endfunction
+  endclass
+
+  class codeword_record;
+    int serial;
+    int channel;
+    int slice;
+    int lane;
+    int die;
+    int row;
+    int fails;
+    int attempt;
+    bit is_soft;
+    codeword_stage_t stage;
+    int entry;
+    int expect_opcode;
+    plane_record planes[3];
+    int planes_expected;
+    int planes_arrived;
+    int planes_complete;
+    longint ready_cycle;
+    longint fail_cycle;
+    int dispatch_port;
+    bit dispatch_complete;
+  endclass
+
+  class rebuild_record;
+    codeword_record codeword;
+    logic [10:0] original_tag;
+    int sequence_number;
+    bit [15:0] commanded;
+    plane_record members[16];
+    int members_arrived;
+    int port_beats;
+    int rb_beats;
+    bit port_started;
+    bit port_done;
+    bit status_done;
+  endclass
+
+  class dispatch_record;
+    int port;
+    logic [10:0] tag;
+    int beats_total;
+    codeword_record codeword;
+    rebuild_record rebuild;
+    int beats;
+    bit known;
+    bit ok;
+    longint first_valid_cycle;
+    bit ready_held;
+  endclass
+
+  class retry_history;
+    logic [27:0] values[$];
+    longint done_cycle[$];
+    int last_used;
+  endclass
+
+  class umber_reference_model;
+
+    // configuration mirror
+    int steps;
+    bit enable;
+    longint control_cycle;
+
+    // expected register values
+    int retired[4];
+    int host_dropped[4];
+    int slice_stray[4];
+    int rebuild_done;
+    int fail_count;
+    int stray_status;
+    logic [31:0] fail_log[$];
+
+    // tracking
+    int credits[16];
+    int admits[16];
+    codeword_record entry_owner[4][TRACKED_CODEWORDS];
+    codeword_record host_candidates[4][$];
+    codeword_record live[$];
+    codeword_record rebuild_pending[$];
+    rebuild_record current_rebuild;
+    rebuild_record rb_active;
+    int rebuild_sequence;
+    int last_rebuild_slice;
+    longint last_rebuild_finish;
+    int rebuilds_started;
+    retry_history retry[4][64];
+    int plane_serial;
+    int codeword_serial;
+    int row_counter;
+    int dispatches;
+
+    function new();
+      for (int slice = 0; slice < 4; slice++)
+        for (int index = 0; index < 64; index++)
+          retry[slice][index] = new();
+      plane_serial = 0;
+      codeword_serial = 0;
+      row_counter = 1;
+      reset();
+    endfunction
+
+    // core reset: everything but the retry table
+    function void reset();
+      steps = 2;
+      enable = 1;
+      control_cycle = core_cycle;
+      for (int slice = 0; slice < 4; slice++) begin
+        retired[slice] = 0;
+        host_dropped[slice] = 0;
+        slice_stray[slice] = 0;
+        host_candidates[slice].delete();
+        for (int entry = 0; entry < TRACKED_CODEWORDS; entry++)
+          entry_owner[slice][entry] = null;
+      end
+      for (int channel = 0; channel < 16; channel++) begin
+        credits[channel] = 0;
+        admits[channel] = 0;
+      end
+      foreach (live[index])
+        live[index].stage = CW_DONE;
+      live.delete();
+      rebuild_pending.delete();
+      current_rebuild = null;
+      rb_active = null;
+      rebuild_done = 0;
+      fail_count = 0;
+      stray_status = 0;
+      fail_log.delete();
+      rebuild_sequence = 0;
+      last_rebuild_slice = -1;
+      last_rebuild_finish = 0;
+      rebuilds_started = 0;
+      dispatches = 0;
+      for (int slice = 0; slice < 4; slice++)
+        for (int index = 0; index < 64; index++)
+          retry[slice][index].last_used = 0;
+    endfunction
+
+    function void set_control(int new_steps, bit new_enable);
+      steps = new_steps;
+      enable = new_enable;
+      control_cycle = core_cycle;
+    endfunction
+
+    // traffic generation
+    function codeword_record new_codeword(int channel, int die, int fails);
+      codeword_record codeword;
+      codeword = new();
+      codeword.serial = codeword_serial++;
+      codeword.channel = channel;
+      codeword.slice = channel / 4;
+      codeword.lane = channel % 4;
+      codeword.die = die;
+      codeword.row = row_counter;
+      row_counter = (row_counter + 37) % 262144;
+      codeword.fails = fails;
+      codeword.attempt = 0;
+      codeword.is_soft = 0;
+      codeword.stage = CW_QUEUED;
+      codeword.entry = -1;
+      codeword.dispatch_port = -1;
+      codeword.ready_cycle = NEVER;
+      live.push_back(codeword);
+      return codeword;
+    endfunction
+
+    function plane_record new_plane(int channel, int kind, int field, int die, int row);
+      plane_record plane;
+      plane = new();
+      plane.serial = plane_serial++;
+      plane.channel = channel;
+      plane.kind = kind;
+      plane.field = field;
+      plane.die = die;
+      plane.row = row;
+      plane.seed = mix32(32'(plane.serial) * 32'h0001_0003 + 32'h5bd1_e995);
+      plane.words = 0;
+      plane.complete = 0;
+      return plane;
+    endfunction
+
+    function void remove_live(codeword_record codeword);
+      foreach (live[index])
+        if (live[index] == codeword) begin
+          live.delete(index);
+          return;
+        end
+    endfunction
+
+    // channel side
+    function void host_header(plane_record plane);
+      codeword_record codeword;
+      codeword = plane.codeword;
+      codeword.stage = CW_RECEIVING;
+      codeword.planes[0] = plane;
+      codeword.planes_expected = 1;
+      codeword.planes_arrived = 1;
+      codeword.planes_complete = 0;
+      host_candidates[codeword.slice].push_back(codeword);
+    endfunction
+
+    function void answer_header(plane_record plane);
+      codeword_record codeword;
+      rebuild_record rebuild;
+      int slice;
+      slice = plane.channel / 4;
+      if (plane.codeword != null) begin
+        codeword = plane.codeword;
+        if (codeword.stage != CW_RECEIVING) begin
+          report_error($sformatf("channel %0d answer plane for a codeword at stage %s", plane.channel, codeword.stage.name()));
+          return;
+        end
+        codeword.planes[plane.kind == KIND_REREAD ? 0 : plane.kind - 2] = plane;
+        codeword.planes_arrived++;
+      end
+      else if (plane.rebuild != null) begin
+        rebuild = plane.rebuild;
+        rebuild.members[plane.channel] = plane;
+        rebuild.members_arrived++;
+      end
+      else begin
+        host_dropped[slice]++;
+      end
+    endfunction
+
+    function void stray_header(plane_record plane);
+      host_dropped[plane.channel / 4]++;
+    endfunction
+
+    function void word_accepted(plane_record plane);
+      plane.words++;
+      if (plane.words == WORDS_PER_PLANE) begin
+        plane.complete = 1;
+        if (plane.codeword != null) begin
+          plane.codeword.planes_complete++;
+          if (plane.codeword.planes_complete == plane.codeword.planes_expected)
+            plane.codeword.ready_cycle = core_cycle;
+        end
+      end
+    endfunction
+
+    function void check_offsets(int slice, int index, logic [27:0] value, longint presented, int channel);
+      retry_history history;
+      int lowest;
+      int found;
+      history = retry[slice][index];
+      if (history.values.size() == 0) begin
+        report_error($sformatf("channel %0d command for retry entry %0d of slice %0d, which the bench never wrote", channel, index, slice));
+        return;
+      end
+      lowest = history.last_used;
+      for (int version = 0; version < history.values.size(); version++)
+        if (history.done_cycle[version] != NEVER && history.done_cycle[version] + 200 < presented && version > lowest)
+          lowest = version;
+      found = -1;
+      for (int version = history.values.size() - 1; version >= lowest; version--)
+        if (history.values[version] == value) begin
+          found = version;
+          break;
+        end
+      if (found < 0)
+        report_error($sformatf("channel %0d offsets %07h, expected retry entry %0d of slice %0d = %07h", channel, value, index, slice, history.values[history.values.size() - 1]));
+      else
+        history.last_used = found;
+    endfunction
+
+    function void retry_write_issued(int slice, int index, logic [27:0] value);
+      retry[slice][index].values.push_back(value);
+      retry[slice][index].done_cycle.push_back(NEVER);
+    endfunction
+
+    function void retry_write_done(int slice, int index, bit error);
+      int last;
+      last = retry[slice][index].values.size() - 1;
+      if (!error)
+        retry[slice][index].done_cycle[last] = core_cycle;
+    endfunction
+
+    function logic [27:0] retry_latest(int slice, int index);
+      return retry[slice][index].values[retry[slice][index].values.size() - 1];
+    endfunction
+
+    // rr_ command accepted on a channel; answers are the planes to send back
+    function void command(int channel, logic [63:0] value, longint presented, ref plane_record answers[$]);
+      int opcode;
+      int step;
+      int field;
+      int die;
+      int row;
+      int slice;
+      int lane;
+      codeword_record codeword;
+      plane_record plane;
+      opcode = value[63:62];
+      step = value[61:58];
+      field = value[57:50];
+      die = value[49:46];
+      row = value[45:28];
+      slice = channel / 4;
+      lane = channel % 4;
+      answers.delete();
+
+      if (opcode == OP_REREAD || opcode == OP_SENSE) begin
+        codeword = field < TRACKED_CODEWORDS ? entry_owner[slice][field] : null;
+        if (codeword != null && codeword.channel != channel)
+          codeword = null;
+        if (codeword == null) begin
+          report_error($sformatf("channel %0d command %016h for entry %0d, which holds no codeword of this channel", channel, value, field));
+          return;
+        end
+        if (codeword.stage != CW_AWAIT_COMMAND) begin
+          report_error($sformatf("channel %0d command %016h for entry %0d at stage %s", channel, value, field, codeword.stage.name()));
+          return;
+        end
+        if (opcode != codeword.expect_opcode)
+          report_error($sformatf("channel %0d entry %0d: opcode %0d after %0d attempts with REREAD_STEPS %0d, expected %0d", channel, field, opcode, codeword.attempt + 1, steps, codeword.expect_opcode));
+        if (opcode == OP_REREAD && step != codeword.attempt + 1)
+          report_error($sformatf("channel %0d entry %0d: reread step %0d, expected %0d", channel, field, step, codeword.attempt + 1));
+        if (opcode == OP_SENSE && step != 0)
+          report_error($sformatf("channel %0d entry %0d: multi-sense step field %0d, expected 0", channel, field, step));
+        if (die != codeword.die || row != codeword.row)
+          report_error($sformatf("channel %0d entry %0d: die %0d row %0d, expected die %0d row %0d", channel, field, die, row, codeword.die, codeword.row));
+        check_offsets(slice, 16 * lane + codeword.die, value[27:0], presented, channel);
+        codeword.attempt++;
+        codeword.is_soft = opcode == OP_SENSE;
+        codeword.stage = CW_RECEIVING;
+        codeword.planes_expected = codeword.is_soft ? 3 : 1;
+        codeword.planes_arrived = 0;
+        codeword.planes_complete = 0;
+        codeword.ready_cycle = NEVER;
+        for (int index = 0; index < 3; index++)
+          codeword.planes[index] = null;
+        if (codeword.is_soft) begin
+          for (int kind = KIND_SENSE_HARD; kind <= KIND_SENSE_SOFT2; kind++) begin
+            plane = new_plane(channel, kind, field, 0, 0);
+            plane.codeword = codeword;
+            answers.push_back(plane);
+          end
+        end
+        else begin
+          plane = new_plane(channel, KIND_REREAD, field, 0, 0);
+          plane.codeword = codeword;
+          answers.push_back(plane);
+        end
+      end
+      else if (opcode == OP_MEMBER) begin
+        if (step != 0 || value[27:0] != 0)
+          report_error($sformatf("channel %0d member read %016h has a step or offsets", channel, value));
+        if (field != MEMBER_BASE + lane)
+          report_error($sformatf("channel %0d member read with identifier %02h, expected %02h", channel, field, MEMBER_BASE + lane));
+        if (current_rebuild == null)
+          start_rebuild(channel, die, row);
+        if (current_rebuild == null)
+          return;
+        codeword = current_rebuild.codeword;
+        if (die != codeword.die || row != codeword.row) begin
+          report_error($sformatf("channel %0d member read of die %0d row %0d while the rebuild of die %0d row %0d runs", channel, die, row, codeword.die, codeword.row));
+          return;
+        end
+        if (channel == codeword.channel) begin
+          report_error($sformatf("member read on channel %0d, the channel of the failed codeword", channel));
+          return;
+        end
+        if (current_rebuild.commanded[channel]) begin
+          report_error($sformatf("second member read on channel %0d for one rebuild", channel));
+          return;
+        end
+        current_rebuild.commanded[channel] = 1;
+        plane = new_plane(channel, KIND_MEMBER, field, 0, 0);
+        plane.rebuild = current_rebuild;
+        answers.push_back(plane);
+      end
+      else begin
+        report_error($sformatf("channel %0d command %016h has opcode 3", channel, value));
+      end
+    endfunction
+
+    function int round_robin_distance(int slice);
+      return (slice - last_rebuild_slice - 1 + 8) % 4;
+    endfunction
+
+    function void start_rebuild(int channel, int die, int row);
+      codeword_record chosen;
+      int chosen_index;
+      longint reference;
+      rebuild_record rebuild;
+      chosen_index = -1;
+      foreach (rebuild_pending[index])
+        if (rebuild_pending[index].die == die && rebuild_pending[index].row == row && rebuild_pending[index].channel != channel) begin
+          chosen_index = index;
+          break;
+        end
+      if (chosen_index < 0) begin
+        report_error($sformatf("channel %0d member read of die %0d row %0d, but no rebuild of that stripe is due", channel, die, row));
+        return;
+      end
+      chosen = rebuild_pending[chosen_index];
+      if (rb_active != null)
+        report_error("a rebuild began before the previous one left rb_ completely");
+
+      // requests that were surely waiting when the engine chose must not be behind the chosen one
+      reference = last_rebuild_finish > core_cycle - 100 ? last_rebuild_finish : core_cycle - 100;
+      if (last_rebuild_slice >= 0)
+        foreach (rebuild_pending[index])
+          if (rebuild_pending[index].fail_cycle + 64 < reference && rebuild_pending[index].slice != chosen.slice
+              && round_robin_distance(rebuild_pending[index].slice) < round_robin_distance(chosen.slice))
+            report_error($sformatf("rebuild of slice %0d taken before the waiting one of slice %0d, last served slice %0d",
+                                   chosen.slice, rebuild_pending[index].slice, last_rebuild_slice));
+
+      rebuild_pending.delete(chosen_index);
+      rebuild = new();
+      rebuild.codeword = chosen;
+      rebuild.original_tag = {chosen.slice[2:0], chosen.entry[7:0]};
+      rebuild.sequence_number = rebuild_sequence;
+      rebuild_sequence = (rebuild_sequence + 1) % 256;
+      rebuild.commanded = 0;
+      rebuild.members_arrived = 0;
+      chosen.stage = CW_REBUILDING;
+      chosen.attempt++;
+      current_rebuild = rebuild;
+      rb_active = rebuild;
+      rebuilds_started++;
+    endfunction
+
+    // decoder side
+    function logic [127:0] member_xor(rebuild_record rebuild, int beat);
+      logic [127:0] value;
+      value = 0;
+      for (int channel = 0; channel < 16; channel++)
+        if (rebuild.members[channel] != null)
+          value = value ^ plane_beat(rebuild.members[channel].seed, beat);
+      return value;
+    endfunction
+
+    function bit members_complete(rebuild_record rebuild, int beat);
+      for (int channel = 0; channel < 16; channel++)
+        if (channel != rebuild.codeword.channel)
+          if (rebuild.members[channel] == null)
+            return 0;
+          else if (rebuild.members[channel].words < 4 * beat + 4)
+            return 0;
+      return 1;
+    endfunction
+
+    function dispatch_record dispatch_start(int port, logic [10:0] tag, logic [127:0] data);
+      dispatch_record dispatch;
+      codeword_record codeword;
+      int source;
+      int entry;
+      dispatch = new();
+      dispatch.port = port;
+      dispatch.tag = tag;
+      dispatch.beats = 0;
+      dispatch.known = 0;
+      dispatch.beats_total = port >= HARD_PORTS ? SOFT_BEATS : BEATS_PER_PLANE;
+      source = tag[10:8];
+      entry = tag[7:0];
+      dispatches++;
+
+      if (source < SLICES) begin
+        codeword = entry < TRACKED_CODEWORDS ? entry_owner[source][entry] : null;
+        if (codeword == null) begin
+          foreach (host_candidates[source][index])
+            if (plane_beat(host_candidates[source][index].planes[0].seed, 0) == data) begin
+              codeword = host_candidates[source][index];
+              host_candidates[source].delete(index);
+              break;
+            end
+          if (codeword == null) begin
+            report_error($sformatf("port %0d tag %s: first beat %032h matches none of the %0d staged host reads of slice %0d", port, tag_text(tag), data,
+                                   host_candidates[source].size(), source));
+            foreach (host_candidates[source][index])
+              $display("  channel %0d beat 0 %032h", host_candidates[source][index].channel, plane_beat(host_candidates[source][index].planes[0].seed, 0));
+            return dispatch;
+          end
+          if (entry >= TRACKED_CODEWORDS) begin
+            report_error($sformatf("port %0d tag %s: entry beyond the table", port, tag_text(tag)));
+            return dispatch;
+          end
+          codeword.entry = entry;
+          entry_owner[source][entry] = codeword;
+        end
+        else if (codeword.stage != CW_RECEIVING || codeword.planes_arrived != codeword.planes_expected) begin
+          report_error($sformatf("port %0d tag %s: entry holds a codeword at stage %s with %0d of %0d planes", port, tag_text(tag),
+                                 codeword.stage.name(), codeword.planes_arrived, codeword.planes_expected));
+          return dispatch;
+        end
+        if (codeword.is_soft != (port >= HARD_PORTS))
+          report_error($sformatf("port %0d tag %s: %s codeword on the wrong class of port", port, tag_text(tag), codeword.is_soft ? "soft" : "hard"));
+        codeword.stage = CW_DISPATCHED;
+        codeword.dispatch_port = port;
+        codeword.dispatch_complete = 0;
+        dispatch.codeword = codeword;
+        dispatch.beats_total = codeword.is_soft ? SOFT_BEATS : BEATS_PER_PLANE;
+        dispatch.known = 1;
+      end
+      else if (source == SOURCE_REBUILD) begin
+        if (current_rebuild == null) begin
+          report_error($sformatf("port %0d tag %s: rebuilt codeword with no rebuild running", port, tag_text(tag)));
+          return dispatch;
+        end
+        if (current_rebuild.port_started) begin
+          report_error($sformatf("port %0d tag %s: second rebuilt codeword for one rebuild", port, tag_text(tag)));
+          return dispatch;
+        end
+        if (entry != current_rebuild.sequence_number)
+          report_error($sformatf("port %0d tag %s: rebuild sequence %0d expected", port, tag_text(tag), current_rebuild.sequence_number));
+        if (port >= HARD_PORTS)
+          report_error($sformatf("port %0d: rebuilt codeword on a soft port", port));
+        if (current_rebuild.members_arrived != MEMBERS_PER_STRIPE)
+          report_error($sformatf("port %0d: rebuilt codeword after %0d of 15 members", port, current_rebuild.members_arrived));
+        current_rebuild.port_started = 1;
+        dispatch.rebuild = current_rebuild;
+        dispatch.beats_total = BEATS_PER_PLANE;
+        dispatch.known = 1;
+      end
+      else begin
+        report_error($sformatf("port %0d tag %s: source beyond the rebuild engine", port, tag_text(tag)));
+      end
+      return dispatch;
+    endfunction
+
+    function void dispatch_beat(dispatch_record dispatch, logic [127:0] data, logic [10:0] tag, bit last);
+      logic [127:0] expected;
+      plane_record plane;
+      int beat;
+      if (!dispatch.known)
+        return;
+      beat = dispatch.beats;
+      if (tag != dispatch.tag)
+        report_error($sformatf("port %0d: tag changed from %s to %s inside a codeword", dispatch.port, tag_text(dispatch.tag), tag_text(tag)));
+      if (dispatch.codeword != null) begin
+        plane = dispatch.codeword.planes[beat / BEATS_PER_PLANE];
+        if (plane.words < 4 * (beat % BEATS_PER_PLANE) + 4)
+          report_error($sformatf("port %0d tag %s beat %0d left before its words arrived on channel %0d", dispatch.port, tag_text(tag), beat, plane.channel));
+        expected = plane_beat(plane.seed, beat % BEATS_PER_PLANE);
+      end
+      else begin
+        if (!members_complete(dispatch.rebuild, beat))
+          report_error($sformatf("port %0d rebuilt beat %0d left before every member beat arrived", dispatch.port, beat));
+        expected = member_xor(dispatch.rebuild, beat);
+        dispatch.rebuild.port_beats++;
+      end
+      if (data != expected)
+        report_error($sformatf("port %0d tag %s beat %0d: data %032h, expected %032h", dispatch.port, tag_text(tag), beat, data, expected));
+      if (last != (beat == dispatch.beats_total - 1))
+        report_error($sformatf("port %0d tag %s beat %0d: last flag %0d", dispatch.port, tag_text(tag), beat, last));
+      dispatch.beats++;
+      if (dispatch.beats == dispatch.beats_total) begin
+        if (dispatch.codeword != null) begin
+          dispatch.codeword.dispatch_complete = 1;
+          dispatch.ok = dispatch.codeword.attempt >= dispatch.codeword.fails;
+        end
+        else begin
+          dispatch.rebuild.port_done = 1;
+          dispatch.ok = dispatch.rebuild.codeword.attempt >= dispatch.rebuild.codeword.fails;
+        end
+      end
+    endfunction
+
+    function void rb_beat(logic [127:0] data, logic [10:0] tag, bit last);
+      rebuild_record rebuild;
+      int beat;
+      rebuild = rb_active;
+      if (rebuild == null) begin
+        report_error("rb_ beat with no rebuild running");
+        return;
+      end
+      beat = rebuild.rb_beats;
+      if (tag != rebuild.original_tag)
+        report_error($sformatf("rb_tag %s, expected %s", tag_text(tag), tag_text(rebuild.original_tag)));
+      if (!members_complete(rebuild, beat))
+        report_error($sformatf("rb_ beat %0d left before every member beat arrived", beat));
+      if (data != member_xor(rebuild, beat))
+        report_error($sformatf("rb_ beat %0d: data %032h, expected %032h", beat, data, member_xor(rebuild, beat)));
+      if (last != (beat == BEATS_PER_PLANE - 1))
+        report_error($sformatf("rb_ beat %0d: last flag %0d", beat, last));
+      rebuild.rb_beats++;
+      if (rebuild.rb_beats == BEATS_PER_PLANE)
+        rb_active = null;
+    endfunction
+
+    // status accepted by the block
+    function void status(int port, logic [10:0] tag, bit ok);
+      int source;
+      int entry;
+      codeword_record codeword;
+      rebuild_record rebuild;
+      source = tag[10:8];
+      entry = tag[7:0];
+
+      if (source > SOURCE_REBUILD) begin
+        stray_status++;
+        return;
+      end
+
+      if (source == SOURCE_REBUILD) begin
+        rebuild = current_rebuild;
+        if (rebuild == null) begin
+          stray_status++;
+          return;
+        end
+        if (!rebuild.port_done || entry != rebuild.sequence_number) begin
+          stray_status++;
+          return;
+        end
+        codeword = rebuild.codeword;
+        if (ok) begin
+          rebuild_done = (rebuild_done + 1) % 65536;
+        end
+        else begin
+          fail_count = (fail_count + 1) % 65536;
+          if (fail_log.size() < 8)
+            fail_log.push_back({1'b1, 5'd0, codeword.slice[1:0], codeword.lane[1:0], codeword.die[3:0], codeword.row[17:0]});
+        end
+        rebuild.status_done = 1;
+        codeword.stage = CW_DONE;
+        remove_live(codeword);
+        last_rebuild_slice = codeword.slice;
+        last_rebuild_finish = core_cycle;
+        current_rebuild = null;
+        return;
+      end
+
+      codeword = entry < TRACKED_CODEWORDS ? entry_owner[source][entry] : null;
+      if (codeword == null) begin
+        slice_stray[source]++;
+        return;
+      end
+      if (codeword.stage != CW_DISPATCHED || !codeword.dispatch_complete) begin
+        slice_stray[source]++;
+        return;
+      end
+      if (ok) begin
+        retired[source] = (retired[source] + 1) % 65536;
+        codeword.stage = CW_DONE;
+        entry_owner[source][entry] = null;
+        remove_live(codeword);
+      end
+      else if (codeword.is_soft) begin
+        codeword.stage = CW_AWAIT_REBUILD;
+        codeword.fail_cycle = core_cycle;
+        entry_owner[source][entry] = null;
+        rebuild_pending.push_back(codeword);
+      end
+      else begin
+        codeword.stage = CW_AWAIT_COMMAND;
+        codeword.expect_opcode = codeword.attempt < steps ? OP_REREAD : OP_SENSE;
+      end
+    endfunction
+
+    // queries
+    function int entries_in_use(int slice);
+      int count;
+      count = 0;
+      for (int lane = 0; lane < 4; lane++)
+        count += credits[4 * slice + lane];
+      foreach (live[index])
+        if (live[index].slice == slice && live[index].stage inside {CW_RECEIVING, CW_DISPATCHED, CW_AWAIT_COMMAND, CW_AWAIT_REBUILD})
+          count++;
+      return count;
+    endfunction
+
+    function int live_count();
+      return live.size();
+    endfunction
+
+    function int active_count(int slice);
+      int count;
+      count = 0;
+      foreach (live[index])
+        if (live[index].slice == slice && live[index].stage != CW_QUEUED)
+          count++;
+      return count;
+    endfunction
+
+    function bit rebuild_busy();
+      return current_rebuild != null || rb_active != null || rebuild_pending.size() != 0;
+    endfunction
+
+    // codewords of the class staged in full, by slice; old_count only those staged before the given cycle
+    function void waiting_counts(bit soft_class, longint staged_before, ref int all_count[4], ref int old_count[4]);
+      for (int slice = 0; slice < 4; slice++) begin
+        all_count[slice] = 0;
+        old_count[slice] = 0;
+      end
+      foreach (live[index])
+        if (live[index].stage == CW_RECEIVING && live[index].is_soft == soft_class && live[index].ready_cycle != NEVER) begin
+          all_count[live[index].slice]++;
+          if (live[index].ready_cycle < staged_before)
+            old_count[live[index].slice]++;
+        end
+    endfunction
+
+    function void describe_live();
+      int complete;
+      complete = 0;
+      if (current_rebuild != null)
+        for (int channel = 0; channel < 16; channel++)
+          if (current_rebuild.members[channel] != null)
+            if (current_rebuild.members[channel].complete)
+              complete++;
+      if (current_rebuild != null)
+        $display("  rebuild member planes complete: %0d", complete);
+      if (current_rebuild != null)
+        $display("  rebuild %0d of die %0d row %0d: member reads %04h, %0d members arrived, %0d beats at the port, %0d on rb_",
+                 current_rebuild.sequence_number, current_rebuild.codeword.die, current_rebuild.codeword.row, current_rebuild.commanded,
+                 current_rebuild.members_arrived, current_rebuild.port_beats, current_rebuild.rb_beats);
+      foreach (live[index])
+        if (index < 12)
+          $display("  codeword %0d channel %0d die %0d row %0d entry %0d stage %s attempt %0d fails %0d planes %0d/%0d/%0d",
+                   live[index].serial, live[index].channel, live[index].die, live[index].row, live[index].entry,
+                   live[index].stage.name(), live[index].attempt, live[index].fails, live[index].planes_complete,
+                   live[index].planes_arrived, live[index].planes_expected);
+    endfunction
+
+  endclass
+
+  umber_reference_model model;
+
+endpackage

@@ -1,0 +1,1487 @@
+`timescale 1ns/1ps
+
+module umber_rrs_tb;
+
+  import umber_pkg::*;
+  import umber_tb_pkg::*;
+  import umber_reference_model_pkg::*;
+  import umber_port_models_pkg::*;
+
+`ifdef UMBER_FINAL
+  localparam logic [31:0] EXPECTED_ID = 32'h5252_0002;
+`else
+  localparam logic [31:0] EXPECTED_ID = 32'h5252_0001;
+`endif
+  localparam real HCLK_PERIOD = 2.5;
+  localparam longint CYCLE_LIMIT = 120000;
+  localparam longint STALL_LIMIT = 20000;
+
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_CORE_STATE = 16'h0004;
+  localparam logic [15:0] ADDRESS_CONTROL = 16'h0100;
+  localparam logic [15:0] ADDRESS_REBUILD_DONE = 16'h0108;
+  localparam logic [15:0] ADDRESS_FAIL_COUNT = 16'h010C;
+  localparam logic [15:0] ADDRESS_FAIL_LOG = 16'h0110;
+  localparam logic [15:0] ADDRESS_STRAY_STATUS = 16'h0114;
+
+  // clocks and resets
+  real core_period;
+  logic core_clk;
+  logic core_rst_n;
+  logic hclk;
+  logic hresetn;
+
+  // block pins
+  logic [511:0]  ch_data;
+  logic [15:0]   ch_sop;
+  logic [15:0]   ch_valid;
+  logic [15:0]   ch_ready;
+  logic [15:0]   ch_admit;
+  logic [1023:0] rr_cmd;
+  logic [15:0]   rr_valid;
+  logic [15:0]   rr_ready;
+  logic [767:0]  dec_data;
+  logic [65:0]   dec_tag;
+  logic [5:0]    dec_last;
+  logic [5:0]    dec_valid;
+  logic [5:0]    dec_ready;
+  logic [5:0]    dec_sts_valid;
+  logic [5:0]    dec_sts_ready;
+  logic [65:0]   dec_sts_tag;
+  logic [5:0]    dec_sts_ok;
+  logic [127:0]  rb_data;
+  logic [10:0]   rb_tag;
+  logic          rb_last;
+  logic          rb_valid;
+  logic          rb_ready;
+  logic          ahb_hsel;
+  logic [15:0]   ahb_haddr;
+  logic [1:0]    ahb_htrans;
+  logic          ahb_hwrite;
+  logic [2:0]    ahb_hsize;
+  logic [31:0]   ahb_hwdata;
+  logic          ahb_hready;
+  logic [31:0]   ahb_hrdata;
+  logic          ahb_hreadyout;
+  logic          ahb_hresp;
+  logic          scan_en;
+  logic          test_mode;
+  logic [8:0]    scan_in;
+  logic [8:0]    scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  // block outputs as they stood through the cycle that ends at the next rising edge
+  logic [15:0]   pin_ch_ready;
+  logic [15:0]   pin_ch_admit;
+  logic [1023:0] pin_rr_cmd;
+  logic [15:0]   pin_rr_valid;
+  logic [767:0]  pin_dec_data;
+  logic [65:0]   pin_dec_tag;
+  logic [5:0]    pin_dec_last;
+  logic [5:0]    pin_dec_valid;
+  logic [5:0]    pin_dec_sts_ready;
+  logic [127:0]  pin_rb_data;
+  logic [10:0]   pin_rb_tag;
+  logic          pin_rb_last;
+  logic          pin_rb_valid;
+
+  always @(negedge core_clk) begin
+    ch_ready <= pin_ch_ready;
+    ch_admit <= pin_ch_admit;
+    rr_cmd <= pin_rr_cmd;
+    rr_valid <= pin_rr_valid;
+    dec_data <= pin_dec_data;
+    dec_tag <= pin_dec_tag;
+    dec_last <= pin_dec_last;
+    dec_valid <= pin_dec_valid;
+    dec_sts_ready <= pin_dec_sts_ready;
+    rb_data <= pin_rb_data;
+    rb_tag <= pin_rb_tag;
+    rb_last <= pin_rb_last;
+    rb_valid <= pin_rb_valid;
+  end
+
+
+  umber_rrs dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ch_data(ch_data),
+    .ch_sop(ch_sop),
+    .ch_valid(ch_valid),
+    .ch_ready(pin_ch_ready),
+    .ch_admit(pin_ch_admit),
+    .rr_cmd(pin_rr_cmd),
+    .rr_valid(pin_rr_valid),
+    .rr_ready(rr_ready),
+    .dec_data(pin_dec_data),
+    .dec_tag(pin_dec_tag),
+    .dec_last(pin_dec_last),
+    .dec_valid(pin_dec_valid),
+    .dec_ready(dec_ready),
+    .dec_sts_valid(dec_sts_valid),
+    .dec_sts_ready(pin_dec_sts_ready),
+    .dec_sts_tag(dec_sts_tag),
+    .dec_sts_ok(dec_sts_ok),
+    .rb_data(pin_rb_data),
+    .rb_tag(pin_rb_tag),
+    .rb_last(pin_rb_last),
+    .rb_valid(pin_rb_valid),
+    .rb_ready(rb_ready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // models
+  channel_model channels[16];
+  decoder_model decoders[6];
+  host_buffer_model host_buffer;
+  prng random;
+  string test_name;
+
+  // monitor state
+  bit models_running;
+  bit in_core_reset;
+  longint reset_fall_cycle;
+  longint reset_rise_cycle;
+  bit checks_armed;
+  logic [5:0] previous_dec_valid;
+  logic [5:0] previous_dec_ready;
+  logic [767:0] previous_dec_data;
+  logic [65:0] previous_dec_tag;
+  logic [5:0] previous_dec_last;
+  logic [15:0] previous_rr_valid;
+  logic [15:0] previous_rr_ready;
+  logic [1023:0] previous_rr_cmd;
+  bit previous_rb_valid;
+  bit previous_rb_ready;
+  logic [127:0] previous_rb_data;
+  logic [10:0] previous_rb_tag;
+  bit previous_rb_last;
+  bit previous_first_seen[6];
+  longint lower_port_deadline[6];
+  longint turnaround_start[6];
+  int turnaround_source[6];
+  int turnaround_max;
+  int turnaround_samples;
+  int soft_span_max;
+  int soft_span_samples;
+  longint source_last_end[5];
+  bit link_probe;
+  int link_probe_checks;
+  int link_gap_cycles;
+  int first_source[6];
+  bit rebuild_skew_reported;
+
+  // clocks
+  initial begin
+    core_period = 1.176;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    hclk = 0;
+    #0.37;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  // core cycle: sample the pins, step the models, drive the pins
+  always @(posedge core_clk) begin
+    logic [511:0] next_ch_data;
+    logic [15:0] next_ch_sop;
+    logic [15:0] next_ch_valid;
+    logic [15:0] next_rr_ready;
+    logic [5:0] next_dec_ready;
+    logic [5:0] next_sts_valid;
+    logic [65:0] next_sts_tag;
+    logic [5:0] next_sts_ok;
+
+    core_cycle++;
+
+    if (!core_rst_n) begin
+      if (!in_core_reset) begin
+        in_core_reset = 1;
+        reset_fall_cycle = core_cycle;
+      end
+      if (models_running) begin
+        model.reset();
+        foreach (channels[index])
+          channels[index].reset();
+        foreach (decoders[index])
+          decoders[index].reset();
+        host_buffer.reset();
+        clear_monitors();
+        models_running = 0;
+      end
+      if (core_cycle >= reset_fall_cycle + 4)
+        check_ports_quiet();
+      ch_data <= 0;
+      ch_sop <= 0;
+      ch_valid <= 0;
+      rr_ready <= 0;
+      dec_ready <= 0;
+      dec_sts_valid <= 0;
+      dec_sts_tag <= 0;
+      dec_sts_ok <= 0;
+      rb_ready <= 0;
+    end
+    else begin
+      if (in_core_reset) begin
+        in_core_reset = 0;
+        reset_rise_cycle = core_cycle;
+        checks_armed = 1;
+      end
+      models_running = 1;
+      if (checks_armed && core_cycle < reset_rise_cycle + 16)
+        check_ports_quiet();
+      else if (checks_armed)
+        check_handshake_rules();
+
+      check_status_destinations();
+
+      foreach (decoders[port])
+        decoders[port].clock(dec_valid[port], dec_data[128*port +: 128], dec_tag[11*port +: 11], dec_last[port], dec_sts_ready[port]);
+      foreach (channels[channel])
+        channels[channel].clock(ch_ready[channel], ch_admit[channel], rr_valid[channel], rr_cmd[64*channel +: 64]);
+      host_buffer.clock(rb_valid, rb_data, rb_tag, rb_last);
+
+      watch_ports();
+
+      foreach (channels[channel]) begin
+        next_ch_data[32*channel +: 32] = channels[channel].data;
+        next_ch_sop[channel] = channels[channel].sop;
+        next_ch_valid[channel] = channels[channel].valid;
+        next_rr_ready[channel] = channels[channel].rr_ready;
+      end
+      foreach (decoders[port]) begin
+        next_dec_ready[port] = decoders[port].ready;
+        next_sts_valid[port] = decoders[port].status_valid;
+        next_sts_tag[11*port +: 11] = decoders[port].status_tag;
+        next_sts_ok[port] = decoders[port].status_ok;
+      end
+      ch_data <= next_ch_data;
+      ch_sop <= next_ch_sop;
+      ch_valid <= next_ch_valid;
+      rr_ready <= next_rr_ready;
+      dec_ready <= next_dec_ready;
+      dec_sts_valid <= next_sts_valid;
+      dec_sts_tag <= next_sts_tag;
+      dec_sts_ok <= next_sts_ok;
+      rb_ready <= host_buffer.ready;
+    end
+
+    previous_dec_valid <= dec_valid;
+    previous_dec_ready <= dec_ready;
+    previous_dec_data <= dec_data;
+    previous_dec_tag <= dec_tag;
+    previous_dec_last <= dec_last;
+    previous_rr_valid <= rr_valid;
+    previous_rr_ready <= rr_ready;
+    previous_rr_cmd <= rr_cmd;
+    previous_rb_valid <= rb_valid;
+    previous_rb_ready <= rb_ready;
+    previous_rb_data <= rb_data;
+    previous_rb_tag <= rb_tag;
+    previous_rb_last <= rb_last;
+
+    if (core_cycle > CYCLE_LIMIT) begin
+      report_error($sformatf("test %s ran past %0d core cycles", test_name, CYCLE_LIMIT));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (models_running && core_cycle > progress_cycle + STALL_LIMIT) begin
+      report_error($sformatf("nothing moved at any port for %0d cycles", STALL_LIMIT));
+      model.describe_live();
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // fabric reset outputs
+  int hreset_cycles;
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      hreset_cycles++;
+      if (hreset_cycles >= 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        report_error($sformatf("AHB port shows hreadyout %b hresp %b while hresetn is low", ahb_hreadyout, ahb_hresp));
+    end
+    else begin
+      hreset_cycles = 0;
+    end
+  end
+
+  function automatic void clear_monitors();
+    foreach (lower_port_deadline[port]) begin
+      lower_port_deadline[port] = NEVER;
+      turnaround_start[port] = NEVER;
+      previous_first_seen[port] = 0;
+    end
+    foreach (source_last_end[source])
+      source_last_end[source] = NEVER;
+  endfunction
+
+  // no port takes a transfer while the logic behind it is in reset
+  function automatic void check_ports_quiet();
+    if (ch_ready != 0 || rr_valid != 0 || dec_valid != 0 || dec_sts_ready != 0 || rb_valid != 0 || ch_admit != 0)
+      report_error($sformatf("port active in core reset, %0d cycles after core_rst_n %s: ch_ready %04h rr_valid %04h dec_valid %02h dec_sts_ready %02h rb_valid %0d ch_admit %04h",
+                             in_core_reset ? core_cycle - reset_fall_cycle : core_cycle - reset_rise_cycle, in_core_reset ? "fell" : "rose",
+                             ch_ready, rr_valid, dec_valid, dec_sts_ready, rb_valid, ch_admit));
+  endfunction
+
+  // valid held with its payload until accepted
+  function automatic void check_handshake_rules();
+    if (core_cycle < reset_rise_cycle + 17)
+      return;
+    for (int port = 0; port < 6; port++)
+      if (previous_dec_valid[port] && !previous_dec_ready[port])
+        if (!dec_valid[port] || dec_data[128*port +: 128] != previous_dec_data[128*port +: 128]
+            || dec_tag[11*port +: 11] != previous_dec_tag[11*port +: 11] || dec_last[port] != previous_dec_last[port])
+          report_error($sformatf("port %0d dropped or changed a beat that was not accepted", port));
+    for (int channel = 0; channel < 16; channel++)
+      if (previous_rr_valid[channel] && !previous_rr_ready[channel])
+        if (!rr_valid[channel] || rr_cmd[64*channel +: 64] != previous_rr_cmd[64*channel +: 64])
+          report_error($sformatf("channel %0d dropped or changed a command that was not accepted", channel));
+    if (previous_rb_valid && !previous_rb_ready)
+      if (!rb_valid || rb_data != previous_rb_data || rb_tag != previous_rb_tag || rb_last != previous_rb_last)
+        report_error("rb_ dropped or changed a beat that was not accepted");
+  endfunction
+
+  // one status a cycle for each slice and for the rebuild engine
+  function automatic void check_status_destinations();
+    int taken[5];
+    int source;
+    foreach (taken[index])
+      taken[index] = -1;
+    for (int port = 0; port < 6; port++)
+      if (dec_sts_valid[port] && dec_sts_ready[port]) begin
+        source = dec_sts_tag[11*port + 8 +: 3];
+        if (source <= 4) begin
+          if (taken[source] >= 0)
+            report_error($sformatf("two statuses for source %0d taken in one cycle, on ports %0d and %0d", source, taken[source], port));
+          taken[source] = port;
+        end
+      end
+  endfunction
+
+  function automatic bit port_soft(int port);
+    return port >= HARD_PORTS;
+  endfunction
+
+  function automatic int port_source(int port);
+    if (decoders[port].current != null)
+      return decoders[port].current.tag[10:8];
+    if (decoders[port].first_valid_seen)
+      return first_source[port];
+    return -1;
+  endfunction
+
+  // slices with a codeword of the class staged and not yet shown at a port
+  function automatic void waiting_sources(bit soft_class, output int all_mask, output int old_mask);
+    int all_count[4];
+    int old_count[4];
+    int source;
+    model.waiting_counts(soft_class, core_cycle - 64, all_count, old_count);
+    for (int port = 0; port < 6; port++)
+      if (decoders[port].first_valid_seen && decoders[port].current == null && port_soft(port) == soft_class) begin
+        source = first_source[port];
+        if (source < 4) begin
+          if (all_count[source] > 0)
+            all_count[source]--;
+          if (old_count[source] > 0)
+            old_count[source]--;
+        end
+      end
+    all_mask = 0;
+    old_mask = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (all_count[slice] > 0)
+        all_mask |= 1 << slice;
+      if (old_count[slice] > 0)
+        old_mask |= 1 << slice;
+    end
+  endfunction
+
+  function automatic bit any_other_busy(int port);
+    for (int other = 0; other < 6; other++)
+      if (other != port && decoders[other].busy())
+        return 1;
+    return 0;
+  endfunction
+
+  // port choice, turnaround, spans and link gaps, from what the decoder models saw this edge
+  function automatic void watch_ports();
+    int all_mask;
+    int old_mask;
+    int source;
+    bit clean;
+    int measured;
+    dispatch_record dispatch;
+
+    // rebuilt beats leave on rb_ and on the hard port together
+    if (model.rb_active != null && !rebuild_skew_reported)
+      if (model.rb_active.port_started) begin
+        measured = model.rb_active.port_beats - model.rb_active.rb_beats;
+        if (measured > 6 || measured < -6) begin
+          report_error($sformatf("rebuilt codeword: %0d beats taken at the port and %0d on rb_", model.rb_active.port_beats, model.rb_active.rb_beats));
+          rebuild_skew_reported = 1;
+        end
+      end
+
+    for (int port = 0; port < 6; port++) begin
+      // a new codeword shows its first beat
+      if (decoders[port].first_valid_seen && !previous_first_seen[port]) begin
+        source = dec_tag[11*port + 8 +: 3];
+        first_source[port] = source;
+        lower_port_deadline[port] = NEVER;
+        // only a source whose link was free just before can have been granted this port recently
+        if (source < SLICES && !model.rebuild_busy())
+          if (source_last_end[source] == NEVER || source_last_end[source] + 12 < core_cycle)
+            for (int lower = port_soft(port) ? HARD_PORTS : 0; lower < port; lower++)
+              if (!decoders[lower].busy() && decoders[lower].idle_since + 12 < core_cycle && lower_port_deadline[lower] == NEVER)
+                lower_port_deadline[lower] = core_cycle + 12;
+        if (turnaround_start[port] != NEVER) begin
+          measured = int'(core_cycle - turnaround_start[port]);
+          if (source == turnaround_source[port]) begin
+            turnaround_samples++;
+            if (measured > turnaround_max)
+              turnaround_max = measured;
+            if (measured > 8)
+              report_error($sformatf("port %0d: next codeword of slice %0d valid %0d cycles after the last beat, more than 8", port, source, measured));
+          end
+          turnaround_start[port] = NEVER;
+        end
+        for (int other = 0; other < 6; other++)
+          if (other != port && turnaround_start[other] != NEVER && turnaround_source[other] == source)
+            turnaround_start[other] = NEVER;
+      end
+      previous_first_seen[port] = decoders[port].first_valid_seen || decoders[port].current != null;
+
+      // a port granted to a source that still streams elsewhere, or to the rebuild engine, looks idle until that stream starts
+      if (lower_port_deadline[port] != NEVER) begin
+        if (decoders[port].busy())
+          lower_port_deadline[port] = NEVER;
+        else if (core_cycle > lower_port_deadline[port]) begin
+          lower_port_deadline[port] = core_cycle + 16;
+          if (!any_other_busy(port) && !model.rebuild_busy()) begin
+            report_error($sformatf("port %0d stayed idle while a higher port of its class took a codeword", port));
+            lower_port_deadline[port] = NEVER;
+          end
+        end
+      end
+
+      // a codeword completes at this port
+      while (decoders[port].finished.size() != 0) begin
+        dispatch = decoders[port].finished[0];
+        decoders[port].finished.delete(0);
+        source = dispatch.tag[10:8];
+
+        if (dispatch.ready_held && source != SOURCE_REBUILD) begin
+          measured = int'(core_cycle - dispatch.first_valid_cycle) + 1;
+          if (measured != dispatch.beats_total)
+            report_error($sformatf("port %0d tag %s spans %0d cycles with ready held, expected %0d", port, tag_text(dispatch.tag), measured, dispatch.beats_total));
+          if (port_soft(port)) begin
+            soft_span_samples++;
+            if (measured > soft_span_max)
+              soft_span_max = measured;
+          end
+        end
+
+        if (link_probe && dispatch.codeword != null && source < SLICES)
+          if (source_last_end[source] != NEVER && dispatch.codeword.ready_cycle + 64 < source_last_end[source]
+              && dispatch.first_valid_cycle > source_last_end[source]) begin
+            link_probe_checks++;
+            link_gap_cycles += int'(dispatch.first_valid_cycle - source_last_end[source] - 1);
+            if (dispatch.first_valid_cycle != source_last_end[source] + 1)
+              report_error($sformatf("slice %0d link idle %0d cycles between back-to-back codewords", source,
+                                     dispatch.first_valid_cycle - source_last_end[source] - 1));
+          end
+        if (source < 5)
+          source_last_end[source] = core_cycle;
+
+        // arm a turnaround measurement when exactly one slice waits for this class
+        if (source >= 5)
+          continue;
+        waiting_sources(port_soft(port), all_mask, old_mask);
+        clean = old_mask != 0 && all_mask == old_mask && $countones(all_mask) == 1 && !model.rebuild_busy();
+        for (int other = 0; other < 6; other++)
+          if (other != port) begin
+            if (port_soft(other) == port_soft(port) && !decoders[other].busy())
+              clean = 0;
+            if (port_source(other) >= 0 && port_source(other) < 4)
+              if (all_mask[port_source(other)])
+                clean = 0;
+          end
+        if (clean) begin
+          turnaround_start[port] = core_cycle;
+          turnaround_source[port] = $clog2(all_mask);
+        end
+      end
+    end
+  endfunction
+
+  // AHB-Lite master
+  int ahb_wait_states;
+
+  // the master reads the slave's outputs as they stood through the cycle that just ended, so sample them mid-cycle
+  logic sampled_hreadyout;
+  logic sampled_hresp;
+  logic [31:0] sampled_hrdata;
+
+  always @(negedge hclk) begin
+    sampled_hreadyout <= ahb_hreadyout;
+    sampled_hresp <= ahb_hresp;
+    sampled_hrdata <= ahb_hrdata;
+  end
+
+  // drive just after the edge, so that the slave samples the new values at the next edge and not this one
+  task automatic hclk_step();
+    @(posedge hclk);
+    #0.2;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] write_data, input logic [2:0] size,
+                              input bit aligned, output logic [31:0] read_data, output bit error, output bit aborted);
+    int waits;
+    bit error_first;
+    if (!aligned)
+      hclk_step();
+    aborted = 0;
+    error = 0;
+    read_data = 0;
+    ahb_hsel <= 1;
+    ahb_haddr <= address;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    hclk_step();
+    waits = 0;
+    while (sampled_hreadyout !== 1'b1 && hresetn && waits < 400) begin
+      waits++;
+      hclk_step();
+    end
+    if (waits == 400)
+      report_error($sformatf("AHB address phase to %04h not taken in 400 cycles", address));
+    ahb_hsel <= 0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 0;
+    ahb_hwdata <= write ? write_data : 32'h0;
+    waits = 0;
+    error_first = 0;
+    hclk_step();
+    while (sampled_hreadyout !== 1'b1) begin
+      if (!hresetn) begin
+        aborted = 1;
+        return;
+      end
+      error_first = sampled_hresp;
+      waits++;
+      if (waits == 400) begin
+        report_error($sformatf("AHB transfer to %04h took 400 wait states", address));
+        aborted = 1;
+        return;
+      end
+      hclk_step();
+    end
+    ahb_wait_states = waits;
+    read_data = sampled_hrdata;
+    error = sampled_hresp;
+    if (error && !error_first)
+      report_error($sformatf("AHB ERROR to %04h without its first cycle", address));
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] value, input bit expect_error = 0);
+    bit error;
+    bit aborted;
+    ahb_transfer(0, address, 0, 3'd2, 0, value, error, aborted);
+    if (!aborted && error != expect_error)
+      report_error($sformatf("AHB read of %04h answered %s", address, error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic ahb_write(input logic [15:0] address, input logic [31:0] value, input bit expect_error = 0);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    ahb_transfer(1, address, value, 3'd2, 0, unused, error, aborted);
+    if (!aborted && error != expect_error)
+      report_error($sformatf("AHB write of %04h answered %s", address, error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic ahb_expect(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if (value !== expected)
+      report_error($sformatf("%s reads %08h, expected %08h", name, value, expected));
+  endtask
+
+  // credits may follow a write that sets ENABLE before its response returns, and may precede one that clears it
+  task automatic write_control(input int steps, input bit enable);
+    if (enable)
+      model.set_control(steps, enable);
+    ahb_write(ADDRESS_CONTROL, {23'd0, enable, 4'd0, steps[3:0]});
+    model.set_control(steps, enable);
+  endtask
+
+  task automatic write_retry(input int slice, input int index, input logic [27:0] value);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    model.retry_write_issued(slice, index, value);
+    ahb_transfer(1, 16'h1000 + 16'(slice * 256 + index * 4), {4'd0, value}, 3'd2, 0, unused, error, aborted);
+    if (error)
+      report_error($sformatf("retry write slice %0d entry %0d answered ERROR", slice, index));
+    model.retry_write_done(slice, index, error || aborted);
+  endtask
+
+  task automatic program_retry();
+    for (int slice = 0; slice < 4; slice++)
+      for (int lane = 0; lane < 4; lane++)
+        for (int die = 0; die < 4; die++)
+          write_retry(slice, 16 * lane + die, 28'(random.next()));
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(ADDRESS_CORE_STATE, value);
+      polls++;
+    end while (value[0] && polls < 200);
+    if (value[0])
+      report_error("CORE_STATE still shows the core in reset");
+  endtask
+
+  // counters, failure log and entries at a quiet time
+  task automatic check_registers();
+    logic [31:0] value;
+    int expected;
+    for (int slice = 0; slice < 4; slice++) begin
+      ahb_expect(16'h0200 + 16'(slice * 32), model.entries_in_use(slice), $sformatf("ENTRIES_IN_USE of slice %0d", slice));
+      ahb_expect(16'h0204 + 16'(slice * 32), model.slice_stray[slice], $sformatf("SLICE_STRAY of slice %0d", slice));
+      ahb_expect(16'h0208 + 16'(slice * 32), model.host_dropped[slice], $sformatf("HOST_DROPPED of slice %0d", slice));
+      ahb_expect(16'h020C + 16'(slice * 32), model.retired[slice], $sformatf("RETIRED of slice %0d", slice));
+    end
+    ahb_expect(ADDRESS_REBUILD_DONE, model.rebuild_done, "REBUILD_DONE");
+    ahb_expect(ADDRESS_FAIL_COUNT, model.fail_count, "FAIL_COUNT");
+    ahb_expect(ADDRESS_STRAY_STATUS, model.stray_status, "STRAY_STATUS");
+    while (model.fail_log.size() != 0)
+      ahb_expect(ADDRESS_FAIL_LOG, model.fail_log.pop_front(), "FAIL_LOG");
+    ahb_expect(ADDRESS_FAIL_LOG, 0, "FAIL_LOG when empty");
+    ahb_expect(ADDRESS_CONTROL, {23'd0, model.enable, 4'd0, model.steps[3:0]}, "CONTROL");
+  endtask
+
+  // traffic
+  function automatic codeword_record queue_host(int channel, int die, int fails);
+    codeword_record codeword;
+    codeword = model.new_codeword(channel, die, fails);
+    channels[channel].add_host(codeword);
+    return codeword;
+  endfunction
+
+  function automatic int random_fails(int steps, int rebuild_percent);
+    int draw;
+    draw = random.range(0, 99);
+    if (draw < 70)
+      return 0;
+    if (draw < 90 - rebuild_percent)
+      return random.range(1, steps);
+    if (draw < 100 - rebuild_percent)
+      return steps + 1;
+    return random.chance(50) ? steps + 2 : 15;
+  endfunction
+
+  function automatic void cancel_queued();
+    foreach (channels[channel]) begin
+      foreach (channels[channel].host_queue[index])
+        model.remove_live(channels[channel].host_queue[index]);
+      channels[channel].host_queue.delete();
+    end
+  endfunction
+
+  task automatic run_traffic(int cycles, int rebuild_percent, int fails_limit = 99);
+    longint stop;
+    int fails;
+    stop = core_cycle + cycles;
+    while (core_cycle < stop) begin
+      @(posedge core_clk);
+      for (int channel = 0; channel < 16; channel++)
+        if (channels[channel].host_queue.size() < 2) begin
+          fails = random_fails(model.steps, rebuild_percent);
+          if (fails > fails_limit)
+            fails = fails_limit;
+          void'(queue_host(channel, random.range(0, 3), fails));
+        end
+    end
+  endtask
+
+  function automatic bit all_quiet();
+    if (model.live_count() != 0 || model.rebuild_busy())
+      return 0;
+    foreach (channels[channel])
+      if (!channels[channel].idle())
+        return 0;
+    foreach (decoders[port])
+      if (decoders[port].busy() || decoders[port].statuses.size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_drain(int limit);
+    longint stop;
+    stop = core_cycle + limit;
+    while (!all_quiet() && core_cycle < stop)
+      @(posedge core_clk);
+    if (!all_quiet()) begin
+      report_error($sformatf("traffic did not drain within %0d cycles", limit));
+      model.describe_live();
+      foreach (channels[channel])
+        if (!channels[channel].idle())
+          $display("  channel %0d: plane %s at word %0d, valid %0d, ch_ready %0d, %0d answers queued, rr_valid %0d",
+                   channel, channels[channel].current == null ? "none" : $sformatf("kind %0d", channels[channel].current.kind),
+                   channels[channel].word_index, channels[channel].valid, ch_ready[channel], channels[channel].answers.size(), rr_valid[channel]);
+    end
+    repeat (64) @(posedge core_clk);
+  endtask
+
+  task automatic wait_busy(int port, int limit);
+    longint stop;
+    stop = core_cycle + limit;
+    while (!decoders[port].busy() && core_cycle < stop)
+      @(posedge core_clk);
+    if (!decoders[port].busy())
+      report_error($sformatf("port %0d received no codeword within %0d cycles", port, limit));
+  endtask
+
+  // every channel has been given a credit since the last core reset
+  task automatic wait_credits(int limit);
+    longint stop;
+    bit all;
+    stop = core_cycle + limit;
+    do begin
+      @(posedge core_clk);
+      all = 1;
+      for (int channel = 0; channel < 16; channel++)
+        if (model.admits[channel] == 0)
+          all = 0;
+    end while (!all && core_cycle < stop);
+    if (!all)
+      report_error($sformatf("not every channel was given a credit within %0d cycles", limit));
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 0;
+    repeat (cycles) @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1;
+  endtask
+
+  task automatic bench_start();
+    core_rst_n = 0;
+    hresetn = 0;
+    repeat (12) @(posedge core_clk);
+    #0.2;
+    hresetn = 1;
+    repeat (8) @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1;
+    wait_core_ready();
+    wait_credits(200);
+    ahb_expect(ADDRESS_ID, EXPECTED_ID, "ID");
+    ahb_expect(ADDRESS_CONTROL, 32'h0000_0102, "CONTROL after reset");
+    program_retry();
+  endtask
+
+  task automatic bench_end();
+    wait_drain(40000);
+    check_registers();
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // tests
+  task automatic test_hard();
+    codeword_record single;
+    codeword_record pair[2];
+    for (int round = 0; round < 3; round++)
+      for (int channel = 0; channel < 16; channel++)
+        void'(queue_host(channel, random.range(0, 3), 0));
+    wait_drain(20000);
+    for (int slice = 0; slice < 4; slice++)
+      if (model.retired[slice] != 12)
+        report_error($sformatf("slice %0d retired %0d codewords, expected 12", slice, model.retired[slice]));
+
+    // with every port idle, codewords take the lowest-numbered hard ports
+    single = queue_host(5, 2, 0);
+    wait_drain(3000);
+    pair[0] = queue_host(6, 1, 0);
+    pair[1] = queue_host(9, 3, 0);
+    wait_drain(3000);
+    if (single.dispatch_port != 0 || pair[0].dispatch_port > 1 || pair[1].dispatch_port > 1 || pair[0].dispatch_port == pair[1].dispatch_port)
+      report_error($sformatf("idle ports taken were %0d, then %0d and %0d, expected 0, then 0 and 1",
+                             single.dispatch_port, pair[0].dispatch_port, pair[1].dispatch_port));
+  endtask
+
+  task automatic test_reread();
+    write_control(3, 1);
+    for (int channel = 0; channel < 16; channel++) begin
+      void'(queue_host(channel, random.range(0, 3), 1 + channel % 3));
+      void'(queue_host(channel, random.range(0, 3), 0));
+      void'(queue_host(channel, random.range(0, 3), 3 - channel % 3));
+    end
+    wait_drain(20000);
+    write_control(1, 1);
+    for (int channel = 0; channel < 16; channel += 3)
+      void'(queue_host(channel, random.range(0, 3), 1));
+    wait_drain(10000);
+  endtask
+
+  task automatic test_soft();
+    codeword_record single;
+    write_control(0, 1);
+    for (int channel = 0; channel < 16; channel++) begin
+      void'(queue_host(channel, random.range(0, 3), 1));
+      void'(queue_host(channel, random.range(0, 3), 0));
+    end
+    wait_drain(20000);
+    write_control(1, 1);
+    for (int channel = 0; channel < 16; channel += 2)
+      void'(queue_host(channel, random.range(0, 3), 2));
+    wait_drain(20000);
+
+    // a soft codeword alone takes port 4
+    single = queue_host(11, 0, 2);
+    wait_drain(6000);
+    if (single.dispatch_port != 4)
+      report_error($sformatf("a lone soft codeword went to port %0d, expected 4", single.dispatch_port));
+  endtask
+
+  task automatic test_rebuild();
+    write_control(0, 1);
+    for (int index = 0; index < 11; index++)
+      void'(queue_host((index * 5) % 16, random.range(0, 3), index < 2 ? 2 : 9));
+    for (int channel = 0; channel < 16; channel += 4)
+      void'(queue_host(channel, random.range(0, 3), 1));
+    wait_drain(30000);
+    if (model.rebuilds_started != 11)
+      report_error($sformatf("%0d rebuilds ran, expected 11", model.rebuilds_started));
+  endtask
+
+  task automatic test_backpressure();
+    foreach (decoders[port]) begin
+      decoders[port].ready_percent = 60;
+      decoders[port].status_delay_max = 150;
+    end
+    foreach (channels[channel]) begin
+      channels[channel].valid_percent = 75;
+      channels[channel].rr_ready_percent = 55;
+    end
+    host_buffer.ready_percent = 50;
+    run_traffic(9000, 3);
+    cancel_queued();
+    wait_drain(30000);
+  endtask
+
+  task automatic test_workload();
+    longint start;
+    int probe_codewords;
+
+    // mixed traffic on every channel
+    run_traffic(12000, 2);
+    cancel_queued();
+    wait_drain(30000);
+
+    // hard turnaround: slices 1 to 3 hold three hard ports, slice 0 streams through the fourth
+    for (int port = 0; port < HARD_PORTS; port++)
+      decoders[port].stall_sources = 'b1110;
+    for (int slice = 1; slice < 4; slice++)
+      void'(queue_host(4 * slice, 0, 0));
+    repeat (700) @(posedge core_clk);
+    for (int channel = 0; channel < 4; channel++) begin
+      void'(queue_host(channel, 1, 0));
+      void'(queue_host(channel, 2, 0));
+    end
+    start = core_cycle;
+    probe_codewords = model.retired[0] + 8;
+    while (model.retired[0] < probe_codewords && core_cycle < start + 6000)
+      @(posedge core_clk);
+    for (int port = 0; port < HARD_PORTS; port++)
+      decoders[port].stall_sources = 0;
+    wait_drain(10000);
+
+    // soft turnaround: slice 1 holds one soft port, slice 0 streams through the other
+    write_control(0, 1);
+    decoders[4].stall_sources = 'b0010;
+    decoders[5].stall_sources = 'b0010;
+    void'(queue_host(4, 0, 1));
+    wait_busy(4, 6000);
+    for (int channel = 0; channel < 4; channel++)
+      void'(queue_host(channel, 1, 1));
+    start = core_cycle;
+    probe_codewords = model.retired[0] + 4;
+    while (model.retired[0] < probe_codewords && core_cycle < start + 8000)
+      @(posedge core_clk);
+    decoders[4].stall_sources = 0;
+    decoders[5].stall_sources = 0;
+    wait_drain(10000);
+    write_control(2, 1);
+
+    // back-to-back codewords of one slice with every port ready
+    link_probe = 1;
+    for (int channel = 0; channel < 4; channel++) begin
+      void'(queue_host(channel, 3, 0));
+      void'(queue_host(channel, 2, 0));
+    end
+    wait_drain(10000);
+    link_probe = 0;
+    if (link_probe_checks < 3)
+      report_error($sformatf("only %0d back-to-back codeword pairs were seen", link_probe_checks));
+    $display("back-to-back pairs %0d, idle link cycles between them %0d", link_probe_checks, link_gap_cycles);
+
+    if (soft_span_samples == 0)
+      report_error("no soft codeword crossed a soft port with ready held");
+    else
+      $display("FIGURE soft_codeword_cycles %0d", soft_span_max);
+    if (turnaround_samples == 0)
+      report_error("no port turnaround could be measured");
+    else
+      $display("FIGURE port_turnaround_cycles %0d", turnaround_max);
+    $display("turnaround samples %0d, soft codewords measured %0d", turnaround_samples, soft_span_samples);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+
+    // mid-traffic reset of the core domain alone
+    run_traffic(4000, 5);
+    core_reset_pulse(40);
+    cancel_queued();
+
+    // the first fabric cycle after the reset pin rises: the core is still in its stretched reset
+    hclk_step();
+    ahb_transfer(0, ADDRESS_CONTROL, 0, 3'd2, 1, value, error, aborted);
+    if (!error)
+      report_error("CONTROL read in the first cycle after core_rst_n rose was not answered ERROR");
+    for (int channel = 0; channel < 16; channel++)
+      void'(queue_host(channel, random.range(0, 3), channel % 4 == 0 ? 1 : 0));
+    wait_credits(120);
+    if (core_cycle > reset_rise_cycle + 32 + 88)
+      report_error("credits came back later than expected after the core reset");
+    wait_core_ready();
+    ahb_expect(ADDRESS_CONTROL, 32'h0000_0102, "CONTROL after core reset");
+    run_traffic(3000, 5);
+    cancel_queued();
+    wait_drain(30000);
+    check_registers();
+
+    // a short core reset while a core-domain write waits for its answer
+    hclk_step();
+    ahb_hsel <= 1;
+    ahb_haddr <= ADDRESS_CONTROL;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1;
+    ahb_hsize <= 3'd2;
+    hclk_step();
+    ahb_hsel <= 0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= 32'h0000_010A;
+    #0.3;
+    core_rst_n = 0;
+    repeat (4) @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1;
+    begin
+      int waits;
+      waits = 0;
+      hclk_step();
+      while (sampled_hreadyout !== 1'b1 && waits < 400) begin
+        waits++;
+        hclk_step();
+      end
+      if (sampled_hresp !== 1'b1)
+        report_error("CONTROL write in flight across a short core reset was not answered ERROR");
+    end
+    wait_core_ready();
+    ahb_expect(ADDRESS_CONTROL, 32'h0000_0102, "CONTROL after a write answered ERROR");
+    wait_credits(200);
+    for (int channel = 0; channel < 16; channel++)
+      void'(queue_host(channel, random.range(0, 3), channel % 5 == 0 ? 2 : 0));
+  endtask
+
+  task automatic test_ahb_reset();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+
+    write_control(1, 1);
+    fork
+      run_traffic(6000, 0, 1);
+      begin
+        repeat (1500) @(posedge core_clk);
+
+        // fabric reset while a CONTROL write waits for the core
+        hclk_step();
+        ahb_hsel <= 1;
+        ahb_haddr <= ADDRESS_CONTROL;
+        ahb_htrans <= 2'b10;
+        ahb_hwrite <= 1;
+        ahb_hsize <= 3'd2;
+        hclk_step();
+        ahb_hsel <= 0;
+        ahb_htrans <= 2'b00;
+        ahb_hwdata <= 32'h0000_0103;
+        repeat (3) hclk_step();
+        #0.4;
+        hresetn = 0;
+        repeat (10) @(posedge hclk);
+        #0.4;
+        hresetn = 1;
+
+        // a transfer in the first cycle after the fabric reset ends waits for the unit and then completes
+        hclk_step();
+        ahb_transfer(0, ADDRESS_CONTROL, 0, 3'd2, 1, value, error, aborted);
+        if (error || aborted)
+          report_error("CONTROL read in the first cycle after hresetn rose did not complete normally");
+        else if (value !== 32'h0000_0103)
+          report_error($sformatf("CONTROL reads %08h after the fabric reset, expected the write in flight (00000103)", value));
+        model.set_control(3, 1);
+        ahb_expect(ADDRESS_ID, EXPECTED_ID, "ID after fabric reset");
+        ahb_expect(ADDRESS_CORE_STATE, 0, "CORE_STATE after fabric reset");
+      end
+    join
+    cancel_queued();
+  endtask
+
+  task automatic check_context(codeword_record codeword, bit in_use);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [15:0] address;
+    logic [63:0] record_value;
+    address = 16'h2000 + 16'(codeword.slice * 16'h800 + codeword.entry * 8);
+    ahb_read(address, low);
+    ahb_read(address + 4, high);
+    record_value = {high, low};
+    if (record_value[17:0] != codeword.row || record_value[21:18] != codeword.die || record_value[23:22] != codeword.lane
+        || record_value[37:27] != {codeword.slice[2:0], codeword.entry[7:0]} || record_value[62:38] != 0
+        || record_value[26:24] > 6 || record_value[63] != in_use)
+      report_error($sformatf("context of entry %0d of slice %0d reads %016h, expected row %0d die %0d lane %0d in use %0d",
+                             codeword.entry, codeword.slice, record_value, codeword.row, codeword.die, codeword.lane, in_use));
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    logic [27:0] retry_values[64];
+    codeword_record held[$];
+    logic [15:0] unmapped[9] = '{16'h0008, 16'h0104, 16'h0118, 16'h0210, 16'h0280, 16'h1400, 16'h2400, 16'h4000, 16'hFFFC};
+    logic [15:0] read_only[7] = '{ADDRESS_ID, ADDRESS_CORE_STATE, ADDRESS_REBUILD_DONE, ADDRESS_FAIL_LOG, 16'h0200, 16'h022C, 16'h2000};
+
+    // fabric registers answer with no wait state
+    ahb_expect(ADDRESS_ID, EXPECTED_ID, "ID");
+    if (ahb_wait_states != 0)
+      report_error($sformatf("ID read took %0d wait states", ahb_wait_states));
+    ahb_expect(ADDRESS_CORE_STATE, 0, "CORE_STATE");
+    if (ahb_wait_states != 0)
+      report_error($sformatf("CORE_STATE read took %0d wait states", ahb_wait_states));
+
+    // control
+    write_control(5, 1);
+    ahb_expect(ADDRESS_CONTROL, 32'h0000_0105, "CONTROL");
+    write_control(3, 0);
+    ahb_expect(ADDRESS_CONTROL, 32'h0000_0003, "CONTROL");
+    write_control(2, 1);
+
+    // errors have no effect
+    ahb_transfer(0, ADDRESS_ID, 0, 3'd0, 0, value, error, aborted);
+    if (!error)
+      report_error("byte read of ID answered OKAY");
+    ahb_transfer(1, ADDRESS_CONTROL, 32'h0000_010F, 3'd1, 0, unused, error, aborted);
+    if (!error)
+      report_error("halfword write of CONTROL answered OKAY");
+    foreach (unmapped[index])
+      ahb_read(unmapped[index], value, 1);
+    foreach (read_only[index])
+      ahb_write(read_only[index], 32'hFFFF_FFFF, 1);
+    ahb_expect(ADDRESS_CONTROL, 32'h0000_0102, "CONTROL after refused writes");
+    ahb_expect(ADDRESS_ID, EXPECTED_ID, "ID after refused writes");
+    ahb_expect(16'h0200, model.entries_in_use(0), "ENTRIES_IN_USE of slice 0 after refused writes");
+
+    // retry table of slice 2 written whole and read back
+    for (int index = 0; index < 64; index++) begin
+      retry_values[index] = 28'(random.next());
+      write_retry(2, index, retry_values[index]);
+    end
+    for (int index = 0; index < 64; index++) begin
+      ahb_read(16'h1000 + 16'(2 * 256 + 4 * index), value);
+      if (value[27:0] != retry_values[index])
+        report_error($sformatf("RETRY slice 2 entry %0d reads %07h, expected %07h", index, value[27:0], retry_values[index]));
+    end
+
+    // retry writes while rereads read the table
+    write_control(3, 1);
+    for (int channel = 0; channel < 16; channel++)
+      for (int count = 0; count < 2; count++)
+        void'(queue_host(channel, random.range(0, 3), 4));
+    fork
+      begin
+        longint stop;
+        stop = core_cycle + 6000;
+        while (core_cycle < stop) begin
+          int slice;
+          int index;
+          slice = random.range(0, 3);
+          index = 16 * random.range(0, 3) + random.range(0, 3);
+          write_retry(slice, index, 28'(random.next()));
+        end
+      end
+    join
+    wait_drain(30000);
+    write_control(2, 1);
+
+    // context records while statuses are held, then after retirement
+    foreach (decoders[port])
+      decoders[port].hold_status = 1;
+    for (int channel = 0; channel < 16; channel++)
+      held.push_back(queue_host(channel, random.range(0, 3), 0));
+    begin
+      longint stop;
+      bit done;
+      stop = core_cycle + 8000;
+      do begin
+        @(posedge core_clk);
+        done = 1;
+        foreach (held[index])
+          if (held[index].stage != CW_DISPATCHED || !held[index].dispatch_complete)
+            done = 0;
+      end while (!done && core_cycle < stop);
+      if (!done)
+        report_error("held codewords did not all reach their decoders");
+    end
+    foreach (held[index])
+      check_context(held[index], 1);
+    ahb_expect(16'h0200, model.entries_in_use(0), "ENTRIES_IN_USE of slice 0 with statuses held");
+    foreach (decoders[port]) begin
+      decoders[port].hold_status = 0;
+      decoders[port].release_statuses(0);
+    end
+    wait_drain(10000);
+    foreach (held[index])
+      check_context(held[index], 0);
+  endtask
+
+  task automatic test_soft_busy();
+    longint start;
+    write_control(0, 1);
+
+    // soft ports held by slices 0 and 1 while slices 2 and 3 need hard ports
+    decoders[4].hold_first = 1;
+    decoders[5].hold_first = 1;
+    void'(queue_host(0, 0, 1));
+    void'(queue_host(4, 0, 1));
+    wait_busy(4, 6000);
+    wait_busy(5, 6000);
+    void'(queue_host(8, 1, 1));
+    void'(queue_host(12, 1, 1));
+    for (int channel = 8; channel < 16; channel++)
+      if (channel % 4 != 0)
+        for (int count = 0; count < 3; count++)
+          void'(queue_host(channel, 2, 0));
+    start = core_cycle;
+    while (model.retired[2] + model.retired[3] < 18 && core_cycle < start + 8000)
+      @(posedge core_clk);
+    if (model.retired[2] + model.retired[3] < 18)
+      report_error("hard codewords of slices 2 and 3 waited behind busy soft ports");
+    if (decoders[4].current != null || decoders[5].current != null)
+      report_error("soft ports were not held during the check");
+    decoders[4].hold_first = 0;
+    decoders[5].hold_first = 0;
+    wait_drain(15000);
+
+    // two soft codewords in flight with hard traffic on the other channels
+    void'(queue_host(0, 1, 1));
+    void'(queue_host(1, 2, 1));
+    for (int channel = 2; channel < 16; channel++)
+      for (int count = 0; count < 3; count++)
+        void'(queue_host(channel, random.range(0, 3), 0));
+    wait_drain(15000);
+  endtask
+
+  task automatic test_table_full();
+    longint start;
+    bit full;
+    int reread_dispatched;
+
+    write_control(1, 1);
+    foreach (decoders[port])
+      decoders[port].hold_status = 1;
+    for (int channel = 0; channel < 16; channel++)
+      for (int count = 0; count < 34; count++)
+        void'(queue_host(channel, count % 4, count < 2 ? 1 : 0));
+
+    // fill every entry of every slice
+    start = core_cycle;
+    do begin
+      repeat (32) @(posedge core_clk);
+      full = 1;
+      for (int slice = 0; slice < 4; slice++)
+        if (model.entries_in_use(slice) < TRACKED_CODEWORDS)
+          full = 0;
+    end while (!full && core_cycle < start + 40000);
+    if (!full)
+      report_error("the entry tables did not fill");
+    repeat (300) @(posedge core_clk);
+    for (int slice = 0; slice < 4; slice++)
+      if (model.entries_in_use(slice) > TRACKED_CODEWORDS)
+        report_error($sformatf("slice %0d gave credits beyond its %0d entries", slice, TRACKED_CODEWORDS));
+    for (int slice = 0; slice < 4; slice++)
+      ahb_expect(16'h0200 + 16'(slice * 32), TRACKED_CODEWORDS, $sformatf("ENTRIES_IN_USE of full slice %0d", slice));
+
+    // reread data must come through while host reads wait for credits
+    foreach (decoders[port])
+      decoders[port].release_statuses(1);
+    start = core_cycle;
+    do begin
+      repeat (32) @(posedge core_clk);
+      reread_dispatched = 0;
+      foreach (model.live[index])
+        if (model.live[index].attempt == 1 && model.live[index].stage == CW_DISPATCHED && model.live[index].dispatch_complete)
+          reread_dispatched++;
+    end while (reread_dispatched < 32 && core_cycle < start + 10000);
+    if (reread_dispatched < 32)
+      report_error($sformatf("only %0d of 32 rereads reached a decoder with the tables full", reread_dispatched));
+    foreach (channels[channel])
+      if (channels[channel].host_queue.size() == 0)
+        report_error($sformatf("channel %0d had no host read held behind the full table", channel));
+
+    foreach (decoders[port]) begin
+      decoders[port].hold_status = 0;
+      decoders[port].release_statuses(0);
+    end
+  endtask
+
+  task automatic test_status_edge();
+    codeword_record waiting;
+    codeword_record pair[2];
+    longint start;
+    int expected[4];
+    int round_sources[4];
+    int previous_last;
+    int all_mask;
+    int old_mask;
+    bit tie;
+    int ties_checked;
+
+    write_control(0, 1);
+
+    // stray statuses, all in one cycle
+    decoders[0].push_status({3'd5, 8'd1}, 1, core_cycle + 4);
+    decoders[1].push_status({3'd6, 8'd2}, 0, core_cycle + 4);
+    decoders[2].push_status({3'd7, 8'd3}, 1, core_cycle + 4);
+    decoders[3].push_status({3'd4, 8'd9}, 1, core_cycle + 4);
+    decoders[4].push_status({3'd1, 8'd77}, 1, core_cycle + 4);
+    decoders[5].push_status({3'd2, 8'd200}, 0, core_cycle + 4);
+    repeat (100) @(posedge core_clk);
+
+    // stray planes
+    channels[3].add_stray(KIND_REREAD, 55);
+    channels[7].add_stray(KIND_MEMBER, 8'hF3);
+    wait_drain(3000);
+
+    // two statuses for slice 2 presented in one cycle
+    decoders[0].hold_status = 1;
+    decoders[1].hold_status = 1;
+    pair[0] = queue_host(8, 0, 0);
+    pair[1] = queue_host(9, 1, 0);
+    start = core_cycle;
+    while (!(pair[0].dispatch_complete && pair[1].dispatch_complete) && core_cycle < start + 3000)
+      @(posedge core_clk);
+    decoders[0].hold_status = 0;
+    decoders[1].hold_status = 0;
+    if (pair[0].dispatch_port > 1 || pair[1].dispatch_port > 1 || pair[0].dispatch_port == pair[1].dispatch_port)
+      report_error($sformatf("slice 2 codewords went to ports %0d and %0d, expected 0 and 1", pair[0].dispatch_port, pair[1].dispatch_port));
+    foreach (decoders[port])
+      decoders[port].release_statuses(0);
+    wait_drain(3000);
+
+    // a status for an entry that waits for its multi-sense planes
+    channels[5].hold_answers = 1;
+    waiting = queue_host(5, 2, 1);
+    start = core_cycle;
+    while (!(waiting.stage == CW_RECEIVING && waiting.attempt == 1) && core_cycle < start + 4000)
+      @(posedge core_clk);
+    decoders[2].push_status({3'd1, waiting.entry[7:0]}, 1, core_cycle + 2);
+    repeat (60) @(posedge core_clk);
+    channels[5].hold_answers = 0;
+    wait_drain(6000);
+
+    // rebuild requests while a rebuild runs
+    void'(queue_host(0, 1, 9));
+    void'(queue_host(6, 2, 9));
+    void'(queue_host(13, 3, 2));
+    void'(queue_host(10, 0, 9));
+    wait_drain(15000);
+    if (model.rebuilds_started != 4)
+      report_error($sformatf("%0d rebuilds ran, expected 4", model.rebuilds_started));
+
+    // no credit while ENABLE is clear, and a host plane sent without one
+    write_control(0, 0);
+    repeat (100) @(posedge core_clk);
+    if (model.credits[10] != 0)
+      void'(queue_host(10, 0, 0));
+    wait_drain(3000);
+    channels[10].add_stray(KIND_HOST, 0);
+    wait_drain(3000);
+    write_control(0, 1);
+    wait_credits(300);
+
+    // arbiter ties: four hard ports free in one cycle with every slice waiting
+    for (int port = 0; port < HARD_PORTS; port++)
+      decoders[port].hold_first = 1;
+    for (int channel = 0; channel < 16; channel++) begin
+      void'(queue_host(channel, random.range(0, 3), 0));
+      void'(queue_host(channel, random.range(0, 3), 0));
+    end
+    previous_last = -1;
+    tie = 0;
+    ties_checked = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int port = 0; port < HARD_PORTS; port++)
+        wait_busy(port, 3000);
+      repeat (4) @(posedge core_clk);
+      for (int port = 0; port < HARD_PORTS; port++)
+        round_sources[port] = first_source[port];
+      if (round > 0 && tie)
+        ties_checked++;
+      if (round > 0 && tie)
+        for (int port = 0; port < HARD_PORTS; port++)
+          if (round_sources[port] != (previous_last + 1 + port) % 4)
+            report_error($sformatf("tie round %0d: port %0d took slice %0d, expected slice %0d in round-robin order",
+                                   round, port, round_sources[port], (previous_last + 1 + port) % 4));
+      previous_last = round_sources[3];
+      waiting_sources(0, all_mask, old_mask);
+      tie = old_mask == 4'b1111;
+      @(posedge core_clk);
+      for (int port = 0; port < HARD_PORTS; port++)
+        decoders[port].release_first = 1;
+      repeat (150) @(posedge core_clk);
+    end
+    for (int port = 0; port < HARD_PORTS; port++) begin
+      decoders[port].hold_first = 0;
+      decoders[port].release_first = 0;
+    end
+    if (ties_checked == 0)
+      report_error("no round of tied requests could be checked");
+    $display("round-robin ties checked %0d", ties_checked);
+    wait_drain(8000);
+  endtask
+
+  // run selection
+  initial begin
+    int seed;
+    bench_reset_state();
+    core_rst_n = 0;
+    hresetn = 0;
+    ch_data = 0;
+    ch_sop = 0;
+    ch_valid = 0;
+    rr_ready = 0;
+    dec_ready = 0;
+    dec_sts_valid = 0;
+    dec_sts_tag = 0;
+    dec_sts_ok = 0;
+    rb_ready = 0;
+    ahb_hsel = 0;
+    ahb_haddr = 0;
+    ahb_htrans = 0;
+    ahb_hwrite = 0;
+    ahb_hsize = 0;
+    ahb_hwdata = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    models_running = 0;
+    in_core_reset = 0;
+    reset_fall_cycle = 0;
+    reset_rise_cycle = 0;
+    checks_armed = 0;
+    hreset_cycles = 0;
+    turnaround_max = 0;
+    turnaround_samples = 0;
+    soft_span_max = 0;
+    soft_span_samples = 0;
+    link_probe = 0;
+    link_probe_checks = 0;
+    link_gap_cycles = 0;
+    rebuild_skew_reported = 0;
+    ahb_wait_states = 0;
+    foreach (first_source[port])
+      first_source[port] = -1;
+    clear_monitors();
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random = new(64'(seed));
+    model = new();
+    foreach (channels[channel])
+      channels[channel] = new(channel);
+    foreach (decoders[port])
+      decoders[port] = new(port);
+    host_buffer = new();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("test %s, core clock %0.3f ns", test_name, core_period);
+
+    bench_start();
+    case (test_name)
+      "workload": test_workload();
+      "hard": test_hard();
+      "reread": test_reread();
+      "soft": test_soft();
+      "rebuild": test_rebuild();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "ahb": test_ahb();
+      "soft_busy": test_soft_busy();
+      "table_full": test_table_full();
+      "status_edge": test_status_edge();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    bench_end();
+  end
+
+  // simulation time limit, in case the core clock process itself hangs
+  initial begin
+    #(CYCLE_LIMIT * 2.0 * 1.2);
+    $display("ERROR: simulation time limit reached");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

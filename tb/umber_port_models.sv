@@ -32,8 +32,12 @@ package umber_port_models_pkg;
     bit current_stray;
     longint command_presented;
     bit previous_rr_valid;
-    int ready_low_run;
-    int header_wait;
+    bit plane_presented;
+    int hold_run;
+    int hold_longest_early;
+    int hold_longest_late;
+    logic [15:0] valid_history;
+    logic [15:0] ready_history;
     int planes_sent;
 
     function new(int index);
@@ -45,6 +49,8 @@ package umber_port_models_pkg;
       latency_max = 120;
       hold_answers = 0;
       hold_host = 0;
+      hold_longest_early = 0;
+      hold_longest_late = 0;
       reset();
     endfunction
 
@@ -63,8 +69,10 @@ package umber_port_models_pkg;
       current_stray = 0;
       command_presented = 0;
       previous_rr_valid = 0;
-      ready_low_run = 0;
-      header_wait = 0;
+      plane_presented = 0;
+      hold_run = 0;
+      valid_history = 0;
+      ready_history = 0;
       planes_sent = 0;
     endfunction
 
@@ -92,6 +100,9 @@ package umber_port_models_pkg;
       end
       previous_rr_valid = command_valid && !rr_ready;
 
+      valid_history = {valid_history[14:0], valid};
+      ready_history = {ready_history[14:0], ready};
+
       // word handshake
       if (valid && ready) begin
         note_progress();
@@ -104,7 +115,6 @@ package umber_port_models_pkg;
           end
           else
             model.answer_header(current);
-          header_wait = 0;
         end
         else begin
           model.word_accepted(current);
@@ -116,23 +126,26 @@ package umber_port_models_pkg;
         end
       end
 
-      // a started plane may be held for single cycles only
-      if (valid && !ready && current != null) begin
-        if (word_index > 0) begin
-          ready_low_run++;
-          if (ready_low_run == 2)
-            report_error($sformatf("channel %0d held for two cycles inside a plane at data word %0d", channel, word_index - 1));
-          if (ready_low_run == 400)
-            report_error($sformatf("channel %0d held for 400 cycles inside a plane at data word %0d", channel, word_index - 1));
+      // hold bounds, counted in cycles of ch_ready low from the header on, whether or not valid is high
+      if (ready || current == null || !plane_presented) begin
+        hold_run = 0;
+      end
+      else begin
+        hold_run++;
+        if (word_index <= 4) begin
+          if (hold_run > hold_longest_early)
+            hold_longest_early = hold_run;
+          if (hold_run == 17)
+            report_error($sformatf("channel %0d ch_ready low for 17 cycles in a row at %s, more than 16 (last 16 cycles, oldest first: ch_valid %016b ch_ready %016b)",
+                                   channel, word_index == 0 ? "the header" : $sformatf("data word %0d", word_index - 1), valid_history, ready_history));
         end
         else begin
-          header_wait++;
-          if (header_wait == 400)
-            report_error($sformatf("channel %0d header of kind %0d held for 400 cycles", channel, current.kind));
+          if (hold_run > hold_longest_late)
+            hold_longest_late = hold_run;
+          if (hold_run == 9)
+            report_error($sformatf("channel %0d ch_ready low for 9 cycles in a row at data word %0d, more than 8 (last 16 cycles, oldest first: ch_valid %016b ch_ready %016b)",
+                                   channel, word_index - 1, valid_history, ready_history));
         end
-      end
-      else if (valid) begin
-        ready_low_run = 0;
       end
 
       // credits
@@ -155,6 +168,8 @@ package umber_port_models_pkg;
           valid = random.chance(valid_percent);
         else
           valid = 1;
+        if (valid)
+          plane_presented = 1;
         sop = word_index == 0;
         data = word_index == 0 ? current.header() : current.word(word_index - 1);
       end
@@ -191,8 +206,8 @@ package umber_port_models_pkg;
         current_stray = 0;
       end
       word_index = 0;
-      ready_low_run = 0;
-      header_wait = 0;
+      plane_presented = 0;
+      hold_run = 0;
     endfunction
 
     function void add_host(codeword_record codeword);

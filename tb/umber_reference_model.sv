@@ -454,8 +454,9 @@ package umber_reference_model_pkg;
         foreach (rebuild_pending[index])
           if (rebuild_pending[index].fail_cycle + 64 < reference && rebuild_pending[index].slice != chosen.slice
               && round_robin_distance(rebuild_pending[index].slice) < round_robin_distance(chosen.slice))
-            report_error($sformatf("rebuild of slice %0d taken before the waiting one of slice %0d, last served slice %0d",
-                                   chosen.slice, rebuild_pending[index].slice, last_rebuild_slice));
+            report_error($sformatf("rebuild of slice %0d entry %0d taken before the one of slice %0d entry %0d, waiting since cycle %0d, last served slice %0d",
+                                   chosen.slice, chosen.entry, rebuild_pending[index].slice, rebuild_pending[index].entry,
+                                   rebuild_pending[index].fail_cycle, last_rebuild_slice));
 
       rebuild_pending.delete(chosen_index);
       rebuild = new();

@@ -214,11 +214,19 @@ module umber_rrs_tb;
 
     core_cycle++;
 
-    if (!core_rst_n) begin
-      if (!in_core_reset) begin
-        in_core_reset = 1;
-        reset_fall_cycle = core_cycle;
-      end
+    if (!core_rst_n && !in_core_reset) begin
+      in_core_reset = 1;
+      reset_fall_cycle = core_cycle;
+    end
+    if (core_rst_n && in_core_reset) begin
+      in_core_reset = 0;
+      reset_rise_cycle = core_cycle;
+      checks_armed = 1;
+    end
+
+    // the channel controllers, decoders and host buffer share the core reset, and stay idle until the
+    // block's ports are surely quiet, so that a pulse shorter than the quiet time moves no stale transfer
+    if (in_core_reset || core_cycle < reset_fall_cycle + 6) begin
       if (models_running) begin
         model.reset();
         foreach (channels[index])
@@ -229,7 +237,7 @@ module umber_rrs_tb;
         clear_monitors();
         models_running = 0;
       end
-      if (core_cycle >= reset_fall_cycle + 4)
+      if (core_cycle >= reset_fall_cycle + 6)
         check_ports_quiet();
       ch_data <= 0;
       ch_sop <= 0;
@@ -242,11 +250,6 @@ module umber_rrs_tb;
       rb_ready <= 0;
     end
     else begin
-      if (in_core_reset) begin
-        in_core_reset = 0;
-        reset_rise_cycle = core_cycle;
-        checks_armed = 1;
-      end
       models_running = 1;
       if (checks_armed && core_cycle < reset_rise_cycle + 16)
         check_ports_quiet();
@@ -373,7 +376,8 @@ module umber_rrs_tb;
         source = dec_sts_tag[11*port + 8 +: 3];
         if (source <= 4) begin
           if (taken[source] >= 0)
-            report_error($sformatf("two statuses for source %0d taken in one cycle, on ports %0d and %0d", source, taken[source], port));
+            report_error($sformatf("two statuses for source %0d taken in one cycle: tag %s on port %0d and tag %s on port %0d", source,
+                                   tag_text(dec_sts_tag[11*taken[source] +: 11]), taken[source], tag_text(dec_sts_tag[11*port +: 11]), port));
           taken[source] = port;
         end
       end
@@ -810,9 +814,26 @@ module umber_rrs_tb;
   endtask
 
   task automatic bench_end();
+    int hold_early;
+    int hold_late;
     wait_drain(40000);
     check_registers();
     $display("FIGURE cycles %0d", core_cycle);
+
+    hold_early = 0;
+    hold_late = 0;
+    foreach (channels[channel]) begin
+      if (channels[channel].hold_longest_early > hold_early)
+        hold_early = channels[channel].hold_longest_early;
+      if (channels[channel].hold_longest_late > hold_late)
+        hold_late = channels[channel].hold_longest_late;
+    end
+    $display("longest channel hold %0d cycles up to the fourth data word, %0d after it", hold_early, hold_late);
+    $display("FIGURE channel_hold_cycles %0d", hold_early > hold_late ? hold_early : hold_late);
+    if (turnaround_samples != 0) begin
+      $display("turnaround samples %0d", turnaround_samples);
+      $display("FIGURE port_turnaround_cycles %0d", turnaround_max);
+    end
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -907,17 +928,15 @@ module umber_rrs_tb;
     longint start;
     int probe_codewords;
 
-    // mixed traffic on every channel
-    run_traffic(12000, 2);
-    cancel_queued();
-    wait_drain(30000);
+    // the shaped runs come first, so that a fault left over from the mixed traffic cannot hide the turnaround
 
     // hard turnaround: slices 1 to 3 hold three hard ports, slice 0 streams through the fourth
     for (int port = 0; port < HARD_PORTS; port++)
       decoders[port].stall_sources = 'b1110;
     for (int slice = 1; slice < 4; slice++)
       void'(queue_host(4 * slice, 0, 0));
-    repeat (700) @(posedge core_clk);
+    for (int port = 0; port < HARD_PORTS - 1; port++)
+      wait_busy(port, 3000);
     for (int channel = 0; channel < 4; channel++) begin
       void'(queue_host(channel, 1, 0));
       void'(queue_host(channel, 2, 0));
@@ -958,16 +977,19 @@ module umber_rrs_tb;
     if (link_probe_checks < 3)
       report_error($sformatf("only %0d back-to-back codeword pairs were seen", link_probe_checks));
     $display("back-to-back pairs %0d, idle link cycles between them %0d", link_probe_checks, link_gap_cycles);
+    if (turnaround_samples == 0)
+      report_error("no port turnaround could be measured");
+
+    // mixed traffic on every channel
+    run_traffic(12000, 2);
+    cancel_queued();
+    wait_drain(30000);
 
     if (soft_span_samples == 0)
       report_error("no soft codeword crossed a soft port with ready held");
     else
       $display("FIGURE soft_codeword_cycles %0d", soft_span_max);
-    if (turnaround_samples == 0)
-      report_error("no port turnaround could be measured");
-    else
-      $display("FIGURE port_turnaround_cycles %0d", turnaround_max);
-    $display("turnaround samples %0d, soft codewords measured %0d", turnaround_samples, soft_span_samples);
+    $display("soft codewords measured %0d", soft_span_samples);
   endtask
 
   task automatic test_core_reset();

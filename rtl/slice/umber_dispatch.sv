@@ -153,11 +153,12 @@ module umber_dispatch
   assign stream_last = plane_last & (!current_soft | (current_plane == 2'd2));
   assign stream_done = read_valid & stream_last;
 
-  // a stream that was read last cycle is expected to go on to the next bank.
-  // the hint comes from registers to keep the write arbiter short, and a read
-  // that starts or resumes on the bank of a planned write cancels the write.
-  assign read_hint_valid = head_valid & pending_valid;
-  assign read_hint_bank = head_beat[1:0] + 2'd1;
+  // the hint names the bank of next cycle's read only when that read is certain
+  // without dsp_ready, which arrives too late for the write arbiter. a read that
+  // resumes after the output side frees, or a stream that starts, cancels a
+  // write planned on its bank instead.
+  assign read_hint_valid = head_valid & (occupancy + 3'(read_valid) <= 3'd2);
+  assign read_hint_bank = head_beat[1:0] + 2'(read_valid);
 
   // stream queue, the head being read and one granted behind it
   always_ff @(posedge clk) begin

@@ -53,6 +53,8 @@ module umber_ingest (
   logic [3:0]            write_grant;
   logic [1:0]            write_index;
   logic [1:0]            write_pointer;
+  logic                  write_retry;
+  logic [1:0]            write_last_served;
   logic [2:0]            write_buffer;
   logic                  write_last;
   logic [7:0]            write_select;
@@ -115,8 +117,8 @@ module umber_ingest (
 
   // write arbitration picks a lane one cycle ahead and leaves out the bank
   // that dispatch is expected to read then. staging cancels the write if a
-  // read starts or resumes on that bank, and the lane may be picked again at
-  // once because its beat is still the oldest.
+  // read starts on that bank, and the lane may be picked again at once
+  // because its beat is still the oldest.
   for (genvar lane = 0; lane < 4; lane++) begin : g_request
     assign write_request[lane] = beat_full[lane]
                                & !beat_written[lane]
@@ -130,9 +132,14 @@ module umber_ingest (
     end
   end
 
+  // a lane whose write was cancelled goes first again, so that one lane cannot
+  // lose its turn to reads several times in a row
+  assign write_retry = write_valid & !write_done;
+  assign write_last_served = write_retry ? write_pointer - 2'd1 : write_pointer;
+
   umber_round_robin u_write_arbiter (
     .request(write_request),
-    .last(write_pointer),
+    .last(write_last_served),
     .grant(write_grant),
     .index(write_index)
   );

@@ -223,6 +223,8 @@ module umber_sequencer
   logic [6:0] credit_allowed;
   logic       single_found;
   logic [2:0] single_buffer;
+  logic       member_found;
+  logic [2:0] member_buffer;
   logic       credit_found;
   logic [2:0] credit_buffer;
   logic       sense_found;
@@ -270,16 +272,24 @@ module umber_sequencer
     end
   end
 
-  // search from the hard-only buffer down
+  // search from the hard-only buffer down. member reads ignore the hold for a
+  // waiting multi-sense read, because the rebuild engine stalls on every member
+  // held back, and a stripe asks for at most four members once per rebuild.
   always_comb begin
     single_found = 1'b0;
     single_buffer = 3'd0;
     credit_found = 1'b0;
     credit_buffer = 3'd0;
+    member_found = 1'b0;
+    member_buffer = 3'd0;
     for (int b = 0; b < 7; b++) begin
       if (single_allowed[b]) begin
         single_found = 1'b1;
         single_buffer = 3'(b);
+      end
+      if (buffer_empty[b]) begin
+        member_found = 1'b1;
+        member_buffer = 3'(b);
       end
       if (credit_allowed[b]) begin
         credit_found = 1'b1;
@@ -427,7 +437,7 @@ module umber_sequencer
   assign context_read = context_pending && context_in_range && port_open;
 
   assign issue_open = !issue_valid && (!cmd_valid || cmd_ready);
-  assign member_issue = issue_open && (|member_pending) && single_found && !admit_fire;
+  assign member_issue = issue_open && (|member_pending) && member_found && !admit_fire;
 
   always_comb begin
     member_lane = 2'd0;
@@ -438,7 +448,7 @@ module umber_sequencer
     end
   end
 
-  assign entry_issue = issue_open && !((|member_pending) && single_found) && command_slot_valid && port_open
+  assign entry_issue = issue_open && !((|member_pending) && member_found) && command_slot_valid && port_open
     && !context_read && !admit_fire && (command_slot_sense ? sense_found : single_found);
   assign issue_any = member_issue || entry_issue;
   assign rebuild_issue = rebuild_slot_valid && !rbq_valid && !rebuild_load && port_open && !context_read
@@ -581,7 +591,8 @@ module umber_sequencer
       reserve[credit_buffer] = 1'b1;
     end
     else if (member_issue) begin
-      reserve[single_buffer] = 1'b1;
+      reserve_first = member_buffer;
+      reserve[member_buffer] = 1'b1;
     end
     else if (entry_issue) begin
       reserve_owner = 8'(command_slot_entry);

@@ -33,8 +33,11 @@ module umber_status_return
   logic [ROUTES*DECODER_PORTS-1:0]   winner;
   logic [DECODER_PORTS-1:0]          taken;
   logic [DECODER_PORTS-1:0]          held_next;
+  logic [DECODER_PORTS-1:0]          waiting;
+  logic [ROUTES*DECODER_PORTS-1:0]   offered;
+  logic [DECODER_PORTS-1:0]          ready_next;
 
-  // input registers, loaded while empty
+  // input registers, loaded on the cycle a status is taken
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < DECODER_PORTS; p++) begin
       if (ready_q[p]) begin
@@ -93,6 +96,33 @@ module umber_status_return
 
   assign held_next = (held & ~taken) | (dec_sts_valid & ready_q);
 
+  // ready is registered, so it cannot see which slice a status is for. a status
+  // is therefore seen waiting for one cycle first, and ready then rises on the
+  // lowest waiting port of each route only. two statuses for one slice never
+  // meet at the pins, and a decoder holds its status until it is taken.
+  assign waiting = dec_sts_valid & ~ready_q & ~held_next;
+
+  always_comb begin
+    offered = '0;
+    for (int p = 0; p < DECODER_PORTS; p++) begin
+      logic [SOURCE_BITS-1:0] source;
+      source = dec_sts_tag[p*TAG_BITS + ENTRY_BITS +: SOURCE_BITS];
+      if (source[SOURCE_BITS-1])
+        offered[TOP_DESTINATION*DECODER_PORTS + p] = waiting[p];
+      else
+        offered[int'(source[1:0])*DECODER_PORTS + p] = waiting[p];
+    end
+  end
+
+  always_comb begin
+    ready_next = '0;
+    for (int d = 0; d < ROUTES; d++) begin
+      logic [DECODER_PORTS-1:0] route;
+      route = offered[d*DECODER_PORTS +: DECODER_PORTS];
+      ready_next = ready_next | (route & (~route + 1'b1));
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       held <= '0;
@@ -100,7 +130,7 @@ module umber_status_return
     end
     else begin
       held <= held_next;
-      ready_q <= ~held_next;
+      ready_q <= ready_next;
     end
   end
 

@@ -83,9 +83,13 @@ Buffers are reserved before data can arrive, at most one reservation a cycle:
 Two rules keep a held credit from starving the other reads:
 
 * Credits never occupy both triples. A credit may take buffer 6, or a buffer of a triple when the other triple holds no credit. Every lane may hold a credit at once (buffer 6 and one triple), and the other triple always drains.
-* While a multi-sense read is next to issue and neither triple is free, no single plane is reserved in the triple that holds no credit. That triple drains and the multi-sense read takes it.
+* While a multi-sense read is next to issue and neither triple is free, no credit or reread is reserved in the triple that holds no credit (triple 0 when neither holds one). Member reads are exempt from this hold and take any empty buffer.
 
-Credits are given only with a reserved entry and buffer, so a host plane never waits for one. Rereads and member reads need one buffer of the draining triple or buffer 6, and buffers are released by dispatch, which does not depend on the channels. A full entry table therefore never holds back reread or member data (design review finding 8).
+Member reads are exempt because the rebuild engine waits for every member of its order. When they were held as well, a slice read its members one at a time. Each time the held triple drained the hold lapsed, and the next member read, which outranks a multi-sense read, took a buffer of it, so the multi-sense read was never issued.
+
+A member read that is due still goes ahead of the multi-sense read and may take a buffer of the held triple, but only for the current member order. An order asks for at most one read a lane. The engine runs one rebuild at a time and gives the next order only after it has received every member of the last one and the status of its rebuilt codeword has returned. The member reads of one order have therefore left the held triple at least one rebuilt codeword (144 beats) before the next order arrives. Rereads and credits cannot enter that triple, so once the planes that were in it when the hold began have been dispatched and released, the triple is free in such a gap and the multi-sense read takes it.
+
+Credits are given only with a reserved entry and buffer, so a host plane never waits for one. Rereads need one buffer of the draining triple or buffer 6, member reads any empty buffer, and buffers are released by dispatch, which does not depend on the channels. A full entry table therefore never holds back reread or member data (design review finding 8).
 
 Dispatch candidates
 ~~~~~~~~~~~~~~~~~~~
@@ -195,16 +199,18 @@ Two Murphi models in ``model/`` are checked by ``make model``, which builds each
      - Time (2 threads)
    * - ``umber_tags.m``
      - 2 entries, 2 lanes, 7 buffers, 0 or 1 reread step, one port of each class
-     - 1,447,820
-     - 94 s
+     - 1,337,420
+     - 95 s
    * - ``umber_pipeline.m``
      - 2 entries, 1 lane, one triple, 1 reread step
-     - 414,008
-     - 101 s
+     - 413,684
+     - 116 s
 
-**Tag lifecycle.** ``umber_tags.m`` models credits, host planes, rereads, the multi-sense read, dispatch to one hard, one soft and one rebuild port, status by tag, the rebuild request, member reads and the rebuilt codeword, which shares the hard port. Every message is an atomic rule, and a message that its receiver does not expect is an error. It checks that a buffer has one owner and holds exactly the planes of its entry's read, that a stream leaves with its own entry's tag and planes in order, that escalation follows the stated order, that a dispatch is outstanding exactly while its entry is ``OUT``, and that no entry is freed or reused before its status. The controller may stop sending host reads at any time. A liveness property requires that from every reachable state the table can drain to ``FREE`` and ``CREDIT`` entries with the rebuild engine idle, which covers design review finding 8. Covers show that a full table with host reads held and a waiting multi-sense read is reached. The model leaves out the valid and ready handshakes, the second and later slices of a stripe, and the scanner, and it takes the buffer search order of the RTL.
+**Tag lifecycle.** ``umber_tags.m`` models credits, host planes, rereads, the multi-sense read, dispatch to one hard, one soft and one rebuild port, status by tag, the rebuild request, member reads and the rebuilt codeword, which shares the hard port. Every message is an atomic rule, and a message that its receiver does not expect is an error. It checks that a buffer has one owner and holds exactly the planes of its entry's read, that a stream leaves with its own entry's tag and planes in order, that escalation follows the stated order, that a dispatch is outstanding exactly while its entry is ``OUT``, and that no entry is freed or reused before its status. The controller may stop sending host reads at any time. A liveness property requires that from every reachable state the table can drain to ``FREE`` and ``CREDIT`` entries with the rebuild engine idle, which covers design review finding 8. Covers show that a full table with host reads held and a waiting multi-sense read is reached, and that a member read fills a buffer of the triple held for a multi-sense read. The model leaves out the valid and ready handshakes, the second and later slices of a stripe, and the scanner. It takes the buffer search order of the RTL, and a reread or multi-sense read is not issued while a member read is due and has a buffer.
 
 **Pipeline.** ``umber_pipeline.m`` runs one clock cycle a rule, with the entry table, buffer map, slots, issue and load registers, command and rebuild request registers, candidates, credits and the context table with its one-cycle read latency, undefined output after an idle cycle and old-word read during a write. A status may arrive together with any one other input. It checks the properties above cycle by cycle, and that every command and rebuild request carries the row of its own entry from a valid context table read. It leaves out configuration reads of the context table (with them the run took 290 s), the second triple and buffer 6, the second lane, the round-robin orders, and more than two inputs in one cycle. Deadlock is checked in the tag model only.
+
+Neither model checks that a waiting multi-sense read is issued while member orders keep arriving. The liveness property of the tag model only requires that some sequence of events drains the table, and its member orders come only from its own rebuilds. The pipeline model gives a member order in any cycle with no member read outstanding and checks no liveness. The argument for the member exemption under Reservation rests on the rebuild engine's order of events, and the last testbench scenario below covers it.
 
 Findings
 ~~~~~~~~
@@ -235,9 +241,10 @@ Other decisions where the interface document is silent:
 Testbench scenarios
 ~~~~~~~~~~~~~~~~~~~
 
-Each finding becomes a testbench run:
+Each finding becomes a testbench run. The last run below covers a fault of the member reservation that the testbench found after the models were checked:
 
 #. Two lanes hold credits, host reads stop, and a codeword fails its hard decode with ``REREAD_STEPS`` = 0. The multi-sense read must be issued and the codeword must reach retirement or a rebuild request.
 #. A host header without a credit arrives on a lane while its credit is being given and ``plane_start_ready`` is low. It must be dropped and counted in ``HOST_DROPPED``, and the next host plane of that lane must use the credit.
 #. A reread is issued while the scanner group of its entry is being read. Exactly one reread command must follow for each failed hard decode, with steps 1, 2, ... in order.
 #. Every entry is taken, host reads are held, and reread and member data are returned behind them. The table must drain (design review finding 8).
+#. A multi-sense read waits with neither triple free while member orders for every lane keep arriving. The member reads of an order must not wait for one another, and the multi-sense read must be issued and its codeword must reach retirement or a rebuild request.

@@ -160,6 +160,17 @@ begin
   return NO_BUFFER;
 end;
 
+-- member reads ignore the hold
+function member_buffer(): buffer_choice_t;
+begin
+  for b := BUFFERS - 1 to 0 by -1 do
+    if buffer[b].state = EMPTY then
+      return b;
+    end;
+  end;
+  return NO_BUFFER;
+end;
+
 function eligible(c: class_t; b: buffer_t): boolean;
 begin
   if buffer[b].state != FULL then
@@ -276,6 +287,7 @@ var
   old_sram: sram_r;
   old_context_table: array[entry_t] of record_r;
   free_single: buffer_choice_t;
+  free_member: buffer_choice_t;
   free_triple: boolean;
   choice: array[class_t] of buffer_choice_t;
   header: header_r;
@@ -311,6 +323,7 @@ begin
   old_sram := sram;
   old_context_table := context_table;
   free_single := single_buffer();
+  free_member := member_buffer();
   free_triple := triple_free();
   for c: class_t do
     choice[c] := NO_BUFFER;
@@ -593,8 +606,8 @@ begin
   issued := false;
   if !admitted & !old_issue.valid & (!old_command.valid | has(a, z, EV_CMD_READY)) then
     for m: lane_t do
-      if !issued & old_member_pending[m] & free_single != NO_BUFFER then
-        b := free_single;
+      if !issued & old_member_pending[m] & free_member != NO_BUFFER then
+        b := free_member;
         assert buffer[b].state = EMPTY "member read reserves an owned buffer";
         buffer[b].state := RESERVED;
         buffer[b].owner := MEMBER_BASE + m;
@@ -868,3 +881,7 @@ cover "command and rebuild request in flight together" command.valid & request.v
 cover "member read and reread in flight together"
   (exists b: buffer_t do buffer[b].state = WAITING & buffer[b].kind = MEMBER end)
   & (exists b: buffer_t do buffer[b].state = WAITING & buffer[b].kind = REREAD end);
+
+cover "member read in the triple held for a multi-sense read"
+  command_slot.valid & command_slot.sense
+    & (exists b: buffer_t do buffer[b].state = WAITING & buffer[b].kind = MEMBER end);

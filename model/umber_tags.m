@@ -132,6 +132,23 @@ begin
   return NO_BUFFER;
 end;
 
+-- member reads take any empty buffer, even one held for a multi-sense read
+function member_buffer(): buffer_choice_t;
+begin
+  for b := BUFFERS - 1 to 0 by -1 do
+    if buffer[b].state = EMPTY then
+      return b;
+    end;
+  end;
+  return NO_BUFFER;
+end;
+
+-- a member read that has a buffer goes ahead of rereads and multi-sense reads
+function member_due(): boolean;
+begin
+  return exists l: lane_t do member_pending[l] end & member_buffer() != NO_BUFFER;
+end;
+
 function credit_buffer(): buffer_choice_t;
 begin
   for b := BUFFERS - 1 to 0 by -1 do
@@ -341,11 +358,11 @@ end;
 
 ruleset l: lane_t do
   rule "issue member read"
-    member_pending[l] & single_buffer() != NO_BUFFER
+    member_pending[l] & member_buffer() != NO_BUFFER
   ==>
   var b: buffer_t;
   begin
-    b := single_buffer();
+    b := member_buffer();
     assert !channel[l].member "second member read on one lane";
     reserve(b, MEMBER_BASE + l, MEMBER, l);
     member_pending[l] := false;
@@ -385,7 +402,7 @@ end;
 
 ruleset e: entry_t do
   rule "issue reread"
-    entry[e].state = WAIT_REREAD & single_buffer() != NO_BUFFER
+    entry[e].state = WAIT_REREAD & !member_due() & single_buffer() != NO_BUFFER
   ==>
   var b: buffer_t;
   begin
@@ -402,7 +419,7 @@ end;
 
 ruleset e: entry_t do
   rule "issue multi-sense read"
-    entry[e].state = WAIT_SENSE & (triple_free(0) | triple_free(1))
+    entry[e].state = WAIT_SENSE & !member_due() & (triple_free(0) | triple_free(1))
   ==>
   var t: triple_t;
   begin
@@ -629,3 +646,8 @@ cover "every entry taken with host reads held"
 
 cover "rebuild while another entry waits for a triple"
   engine.state = COLLECTING & (exists e: entry_t do entry[e].state = WAIT_SENSE end);
+
+cover "member read in the triple held for a multi-sense read"
+  exists b: buffer_t do
+    buffer[b].state != EMPTY & buffer[b].state != DRAINING & buffer[b].kind = MEMBER & held_buffer(b)
+  end;

@@ -67,6 +67,8 @@ package umber_reference_model_pkg;
     int planes_complete;
     longint ready_cycle;
     longint fail_cycle;
+    longint hard_fail_cycle;
+    longint sense_cycle;
     int dispatch_port;
     bit dispatch_complete;
   endclass
@@ -83,6 +85,9 @@ package umber_reference_model_pkg;
     bit port_started;
     bit port_done;
     bit status_done;
+    longint start_cycle;
+    longint members_cycle;
+    longint port_cycle;
   endclass
 
   class dispatch_record;
@@ -139,6 +144,16 @@ package umber_reference_model_pkg;
     int row_counter;
     int dispatches;
 
+    // escalation timing, kept across core resets
+    bit trace;
+    int rebuilds_finished;
+    longint rebuild_first_start;
+    longint rebuild_last_status;
+    int rebuild_longest;
+    int senses_finished;
+    int sense_longest;
+    int sense_wait_longest;
+
     function new();
       for (int slice = 0; slice < 4; slice++)
         for (int index = 0; index < 64; index++)
@@ -146,6 +161,14 @@ package umber_reference_model_pkg;
       plane_serial = 0;
       codeword_serial = 0;
       row_counter = 1;
+      trace = 0;
+      rebuilds_finished = 0;
+      rebuild_first_start = NEVER;
+      rebuild_last_status = 0;
+      rebuild_longest = 0;
+      senses_finished = 0;
+      sense_longest = 0;
+      sense_wait_longest = 0;
       reset();
     endfunction
 
@@ -286,6 +309,9 @@ package umber_reference_model_pkg;
           if (plane.codeword.planes_complete == plane.codeword.planes_expected)
             plane.codeword.ready_cycle = core_cycle;
         end
+        if (plane.rebuild != null)
+          if (members_complete(plane.rebuild, BEATS_PER_PLANE - 1))
+            plane.rebuild.members_cycle = core_cycle;
       end
     endfunction
 
@@ -373,6 +399,8 @@ package umber_reference_model_pkg;
         check_offsets(slice, 16 * lane + codeword.die, value[27:0], presented, channel);
         codeword.attempt++;
         codeword.is_soft = opcode == OP_SENSE;
+        if (codeword.is_soft)
+          codeword.sense_cycle = core_cycle;
         codeword.stage = CW_RECEIVING;
         codeword.planes_expected = codeword.is_soft ? 3 : 1;
         codeword.planes_arrived = 0;
@@ -466,6 +494,11 @@ package umber_reference_model_pkg;
       rebuild_sequence = (rebuild_sequence + 1) % 256;
       rebuild.commanded = 0;
       rebuild.members_arrived = 0;
+      rebuild.start_cycle = core_cycle;
+      rebuild.members_cycle = NEVER;
+      rebuild.port_cycle = NEVER;
+      if (rebuild_first_start == NEVER)
+        rebuild_first_start = core_cycle;
       chosen.stage = CW_REBUILDING;
       chosen.attempt++;
       current_rebuild = rebuild;
@@ -561,6 +594,7 @@ package umber_reference_model_pkg;
         if (current_rebuild.members_arrived != MEMBERS_PER_STRIPE)
           report_error($sformatf("port %0d: rebuilt codeword after %0d of 15 members", port, current_rebuild.members_arrived));
         current_rebuild.port_started = 1;
+        current_rebuild.port_cycle = core_cycle;
         dispatch.rebuild = current_rebuild;
         dispatch.beats_total = BEATS_PER_PLANE;
         dispatch.known = 1;
@@ -665,6 +699,13 @@ package umber_reference_model_pkg;
             fail_log.push_back({1'b1, 5'd0, codeword.slice[1:0], codeword.lane[1:0], codeword.die[3:0], codeword.row[17:0]});
         end
         rebuild.status_done = 1;
+        rebuilds_finished++;
+        rebuild_last_status = core_cycle;
+        if (core_cycle - rebuild.start_cycle > rebuild_longest)
+          rebuild_longest = int'(core_cycle - rebuild.start_cycle);
+        if (trace)
+          $display("rebuild %0d of slice %0d entry %0d: member reads from cycle %0d, members in at %0d, first rebuilt beat %0d, status %0d",
+                   rebuild.sequence_number, codeword.slice, codeword.entry, rebuild.start_cycle, rebuild.members_cycle, rebuild.port_cycle, core_cycle);
         codeword.stage = CW_DONE;
         remove_live(codeword);
         last_rebuild_slice = codeword.slice;
@@ -682,6 +723,16 @@ package umber_reference_model_pkg;
         slice_stray[source]++;
         return;
       end
+      if (codeword.is_soft) begin
+        senses_finished++;
+        if (core_cycle - codeword.hard_fail_cycle > sense_longest)
+          sense_longest = int'(core_cycle - codeword.hard_fail_cycle);
+        if (codeword.sense_cycle - codeword.hard_fail_cycle > sense_wait_longest)
+          sense_wait_longest = int'(codeword.sense_cycle - codeword.hard_fail_cycle);
+        if (trace)
+          $display("multi-sense of slice %0d entry %0d: last hard status %0d, command %0d, planes in at %0d, status %0d",
+                   source, entry, codeword.hard_fail_cycle, codeword.sense_cycle, codeword.ready_cycle, core_cycle);
+      end
       if (ok) begin
         retired[source] = (retired[source] + 1) % 65536;
         codeword.stage = CW_DONE;
@@ -697,6 +748,7 @@ package umber_reference_model_pkg;
       else begin
         codeword.stage = CW_AWAIT_COMMAND;
         codeword.expect_opcode = codeword.attempt < steps ? OP_REREAD : OP_SENSE;
+        codeword.hard_fail_cycle = core_cycle;
       end
     endfunction
 

@@ -751,6 +751,8 @@ module umber_rrs_tb;
     stop = core_cycle + limit;
     while (!all_quiet() && core_cycle < stop)
       @(posedge core_clk);
+    if (model.trace)
+      $display("drain from cycle %0d took %0d of %0d cycles", stop - limit, core_cycle - (stop - limit), limit);
     if (!all_quiet()) begin
       report_error($sformatf("traffic did not drain within %0d cycles", limit));
       model.describe_live();
@@ -762,6 +764,65 @@ module umber_rrs_tb;
     end
     repeat (64) @(posedge core_clk);
   endtask
+
+  // once host reads stop, every lane keeps its credit with an entry and a buffer behind it, which leaves each slice
+  // one triple, so its multi-sense reads go one at a time and its rereads three at a time (one at a time on a channel)
+  // the limit adds the busiest slice's escalations, every rebuild in turn, 2,000 cycles for planes under way and 10%,
+  // which overstates the time because slices and rebuilds overlap
+  function automatic int escalation_limit(int reread_cycles, int sense_cycles, int rebuild_cycles);
+    int channel_rereads[16];
+    int rereads[4];
+    int reread_span[4];
+    int senses[4];
+    int rebuilds;
+    int reread_limit;
+    int busiest;
+    int slice_cycles;
+    int limit;
+    codeword_record codeword;
+
+    // escalations still due
+    foreach (channel_rereads[channel])
+      channel_rereads[channel] = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      rereads[slice] = 0;
+      reread_span[slice] = 0;
+      senses[slice] = 0;
+    end
+    rebuilds = 0;
+    foreach (model.live[index]) begin
+      codeword = model.live[index];
+      reread_limit = codeword.fails < model.steps ? codeword.fails : model.steps;
+      if (reread_limit > codeword.attempt)
+        channel_rereads[codeword.channel] += reread_limit - codeword.attempt;
+      if (codeword.fails > model.steps && codeword.attempt <= model.steps + 1 && !(codeword.stage inside {CW_AWAIT_REBUILD, CW_REBUILDING, CW_DONE}))
+        senses[codeword.slice]++;
+      if (codeword.fails > model.steps + 1)
+        rebuilds++;
+    end
+
+    // busiest slice
+    foreach (channel_rereads[channel]) begin
+      rereads[channel / 4] += channel_rereads[channel];
+      if (channel_rereads[channel] * reread_cycles > reread_span[channel / 4])
+        reread_span[channel / 4] = channel_rereads[channel] * reread_cycles;
+    end
+    busiest = 0;
+    limit = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (rereads[slice] * reread_cycles / 3 > reread_span[slice])
+        reread_span[slice] = rereads[slice] * reread_cycles / 3;
+      slice_cycles = reread_span[slice] + senses[slice] * sense_cycles;
+      if (slice_cycles > limit) begin
+        limit = slice_cycles;
+        busiest = slice;
+      end
+    end
+
+    limit = (2000 + limit + rebuilds * rebuild_cycles) * 11 / 10;
+    $display("drain limit %0d cycles: %0d multi-sense reads and %0d rereads due on slice %0d, %0d rebuilds", limit, senses[busiest], rereads[busiest], busiest, rebuilds);
+    return limit;
+  endfunction
 
   task automatic wait_busy(int port, int limit);
     longint stop;
@@ -830,6 +891,12 @@ module umber_rrs_tb;
     end
     $display("longest channel hold %0d cycles up to the fourth data word, %0d after it", hold_early, hold_late);
     $display("FIGURE channel_hold_cycles %0d", hold_early > hold_late ? hold_early : hold_late);
+    if (model.rebuilds_finished != 0)
+      $display("rebuilds %0d, member reads of the first at cycle %0d, status of the last at %0d, longest %0d cycles from member reads to status",
+               model.rebuilds_finished, model.rebuild_first_start, model.rebuild_last_status, model.rebuild_longest);
+    if (model.senses_finished != 0)
+      $display("multi-sense reads %0d, longest %0d cycles from the last hard status to the soft status, of which %0d waited for the command",
+               model.senses_finished, model.sense_longest, model.sense_wait_longest);
     if (turnaround_samples != 0) begin
       $display("turnaround samples %0d", turnaround_samples);
       $display("FIGURE port_turnaround_cycles %0d", turnaround_max);
@@ -904,7 +971,12 @@ module umber_rrs_tb;
       void'(queue_host((index * 5) % 16, random.range(0, 3), index < 2 ? 2 : 9));
     for (int channel = 0; channel < 16; channel += 4)
       void'(queue_host(channel, random.range(0, 3), 1));
-    wait_drain(30000);
+
+    // rebuild 3,800 cycles: 700 for member planes, 2,160 member beats, 144 rebuilt beats, the status, and up to 700
+    // more while member reads wait behind a multi-sense read
+    // multi-sense read 3,000: 1,731 words on one channel, 432 soft beats, latency and status, and a reread ahead
+    // reread 700: one plane and its latency
+    wait_drain(escalation_limit(700, 3000, 3800));
     if (model.rebuilds_started != 11)
       report_error($sformatf("%0d rebuilds ran, expected 11", model.rebuilds_started));
   endtask
@@ -921,7 +993,13 @@ module umber_rrs_tb;
     host_buffer.ready_percent = 50;
     run_traffic(9000, 3);
     cancel_queued();
-    wait_drain(30000);
+
+    // rates of the rebuild run with channel words at 75%, decoder beats at 60%, rb_ at 50% and statuses 150 late
+    // reread 950: 770 for the plane and 120 latency
+    // multi-sense read 3,600: 2,310 for three planes, 720 for 432 beats, 270 latency and status, and a reread ahead
+    // rebuild 5,000: 890 for member planes, 2,160 member beats, 290 on rb_, 150 for the status, and up to 1,500
+    // more while member reads wait behind a multi-sense read
+    wait_drain(escalation_limit(950, 3600, 5000));
   endtask
 
   task automatic test_workload();
@@ -980,10 +1058,10 @@ module umber_rrs_tb;
     if (turnaround_samples == 0)
       report_error("no port turnaround could be measured");
 
-    // mixed traffic on every channel
+    // mixed traffic on every channel, drained at the rates of the rebuild run
     run_traffic(12000, 2);
     cancel_queued();
-    wait_drain(30000);
+    wait_drain(escalation_limit(700, 3000, 3800));
 
     if (soft_span_samples == 0)
       report_error("no soft codeword crossed a soft port with ready held");
@@ -1366,7 +1444,9 @@ module umber_rrs_tb;
     void'(queue_host(6, 2, 9));
     void'(queue_host(13, 3, 2));
     void'(queue_host(10, 0, 9));
-    wait_drain(15000);
+
+    // rates of the rebuild run, with the rebuilds one at a time behind one multi-sense read each
+    wait_drain(escalation_limit(700, 3000, 3800));
     if (model.rebuilds_started != 4)
       report_error($sformatf("%0d rebuilds ran, expected 4", model.rebuilds_started));
 
@@ -1469,6 +1549,7 @@ module umber_rrs_tb;
     void'($value$plusargs("seed=%d", seed));
     random = new(64'(seed));
     model = new();
+    model.trace = $test$plusargs("trace");
     foreach (channels[channel])
       channels[channel] = new(channel);
     foreach (decoders[port])

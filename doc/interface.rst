@@ -30,7 +30,7 @@ Normal operation
 
 A codeword is an 18,432-bit LDPC codeword. One read of it from NAND gives one plane of 144 beats of 128 bits (576 words of 32 bits). A hard codeword is one plane. A soft codeword is three planes of the same page (hard, first soft and second soft) from one multi-sense read, 432 beats.
 
-The block tracks each codeword in an entry of the slice that serves its channel. Channel ``c`` belongs to slice ``c / 4`` and is lane ``c % 4`` there. An entry is identified by an 11-bit tag: bits [10:8] are the source (slices 0 to 3, rebuild engine 4) and bits [7:0] are the entry number. Each slice has ``TRACKED_CODEWORDS`` entries, numbered from 0.
+The block tracks each codeword in an entry of the slice that serves its channel. Channel ``c`` belongs to slice ``c / 4`` and is lane ``c % 4`` there. An entry is identified by an 11-bit tag: bits [10:8] are the source (slices 0 to 3, rebuild engine 4) and bits [7:0] are the entry number. Each slice has ``TRACKED_CODEWORDS`` entries (112), numbered from 0.
 
 Each codeword goes through these steps, in order, and retires at the first successful decode:
 
@@ -352,7 +352,7 @@ The port is an AHB-Lite slave of 32-bit words. A NONSEQ or SEQ transfer with ``a
      - RO
      - none
      - core
-     - Word ``w`` of the 64-bit record of entry ``e`` of slice ``s``.
+     - Word ``w`` of the 64-bit record of entry ``e`` of slice ``s``, for ``e`` below 112.
 
 .. list-table:: Context record
    :header-rows: 1
@@ -400,6 +400,8 @@ Where requests meet
      - It waits. The engine runs one rebuild at a time, from acceptance until the status of the rebuilt codeword returns, and then takes the next request in round-robin order of slices.
    * - ``ch_admit`` and host planes
      - One credit at a time on a channel. The block keeps the entry and buffer behind a credit until its plane has arrived.
+   * - Multi-sense reads while every lane of a slice holds a credit
+     - The credits keep buffer 6 and one triple, so the slice makes its multi-sense reads one at a time through the other triple. On the testbench's traffic each took 2,230 to 2,500 cycles from command to status, and a rebuild 3,025 to 3,203 cycles. No tighter bound on escalation latency is given.
    * - Two codewords of one slice granted back to back
      - The second's first beat follows the first's last beat with no idle cycle, when the ports are ready.
 

@@ -3,7 +3,7 @@ Escalation sequencer
 
 The sequencer (``umber_sequencer``) holds the escalation state of every codeword tracked by a slice. It gives host read credits, assigns plane buffers, offers staged codewords to dispatch, moves each codeword on when its decoder status returns, issues reread, multi-sense and stripe member commands, and hands failed codewords to the rebuild engine. Its ports are listed in ``rtl/slice/umber_sequencer.sv``. The slice ports and registers that it serves are specified in the interface document.
 
-Each slice has ``TRACKED_CODEWORDS`` entries (128 planned, 96 to 160 accepted). The state of an entry is held in flops, eight bits an entry, in groups of eight behind one clock gate each. The address, first plane buffer and tag of each codeword are held in the context table, a ``fakeram7_128x64`` (a ``fakeram_256x64`` above 128 entries) behind the project's SRAM wrapper.
+Each slice has ``TRACKED_CODEWORDS`` entries, 112 in this design (96 to 160 accepted). The state of an entry is held in flops, eight bits an entry, in groups of eight behind one clock gate each. The address, first plane buffer and tag of each codeword are held in the context table, a ``fakeram7_128x64`` (a ``fakeram_256x64`` above 128 entries) behind the project's SRAM wrapper.
 
 Entries
 -------
@@ -170,7 +170,7 @@ Every table is read as it stands at the start of a cycle. Entry and buffer state
      - Buffer map
      - Candidate registers, buffer map, entry table
 
-The scanner steps through the entry table one group of eight entries a cycle (16 cycles for 128 entries), so no search covers more than eight entries. Each slot takes the first match of its group: a ``FREE`` entry for the spare slot, a ``WAIT_REREAD`` or ``WAIT_SENSE`` entry for the command slot and a ``WAIT_REBUILD`` entry for the rebuild slot.
+The scanner steps through the entry table one group of eight entries a cycle (14 cycles for 112 entries), so no search covers more than eight entries. Each slot takes the first match of its group: a ``FREE`` entry for the spare slot, a ``WAIT_REREAD`` or ``WAIT_SENSE`` entry for the command slot and a ``WAIT_REBUILD`` entry for the rebuild slot.
 
 The stalls are:
 

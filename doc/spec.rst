@@ -147,7 +147,25 @@ Utilization is standard-cell area over the partition core less macro footprints.
      - 6,829
      - 55.0%
 
-``TRACKED_CODEWORDS`` moves the slice's size more than anything else, and throughput does not depend on it. It is planned at 128, and is set after the first synthesis, within the accepted range of 96 to 160, to the value whose slice comes nearest 22,000 cells. Above 128 the context table becomes a ``fakeram_256x64`` (16.72 x 42 um), 341 um² more, which widens the slice by 3.3 um at the same height. Both revisions use the same value, because they share the outline.
+``TRACKED_CODEWORDS`` moves the slice's size more than anything else, and throughput does not depend on it. It was planned at 128 and is set from the first synthesis, within the accepted range of 96 to 160, to the value whose slice comes nearest 22,000 cells. That value is 112 (``CODEWORDS_PER_SLICE`` in the package). The flow's synthesis of the slice, before scan, gave these counts:
+
+.. list-table:: Slice cells against tracked codewords (flow synthesis at the slow corner)
+   :header-rows: 1
+
+   * - ``TRACKED_CODEWORDS``
+     - Cells
+     - Cell and macro area (um²)
+   * - 96
+     - 20,615
+     - 8,663
+   * - 112
+     - 22,257
+     - 8,835
+   * - 128
+     - 23,278
+     - 8,970
+
+The context table stays a ``fakeram7_128x64``, of which 112 rows are used. Above 128 the context table becomes a ``fakeram_256x64`` (16.72 x 42 um), 341 um² more, which widens the slice by 3.3 um at the same height. Both revisions use the same value, because they share the outline.
 
 Die outline
 ~~~~~~~~~~~

@@ -17,7 +17,7 @@ package umber_pkg;
   localparam int DIE_BITS = 4;
   localparam int ROW_BITS = 18;
   localparam int PLANE_BUFFERS = 7;
-  localparam int CODEWORDS_PER_SLICE = 128;
+  localparam int CODEWORDS_PER_SLICE = 112;
 
   // decoder ports and arbiter destinations
   localparam int HARD_PORTS = 4;

@@ -1198,7 +1198,7 @@ module umber_rrs_tb;
     bit aborted;
     logic [27:0] retry_values[64];
     codeword_record held[$];
-    logic [15:0] unmapped[9] = '{16'h0008, 16'h0104, 16'h0118, 16'h0210, 16'h0280, 16'h1400, 16'h2400, 16'h4000, 16'hFFFC};
+    logic [15:0] unmapped[10] = '{16'h0008, 16'h0104, 16'h0118, 16'h0210, 16'h0280, 16'h1400, 16'h2380, 16'h2400, 16'h4000, 16'hFFFC};
     logic [15:0] read_only[7] = '{ADDRESS_ID, ADDRESS_CORE_STATE, ADDRESS_REBUILD_DONE, ADDRESS_FAIL_LOG, 16'h0200, 16'h022C, 16'h2000};
 
     // fabric registers answer with no wait state

@@ -1,4 +1,6 @@
-module umber_ahb_slave (
+module umber_ahb_slave
+  import umber_pkg::*;
+(
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        test_mode,
@@ -114,7 +116,7 @@ module umber_ahb_slave (
       read_only = 1'b1;
     else if (ahb_haddr[15:10] == 6'h04)
       read_write = 1'b1;
-    else if ((ahb_haddr[15:13] == 3'h1) & !ahb_haddr[10])
+    else if ((ahb_haddr[15:13] == 3'h1) & (ahb_haddr[10:3] < 8'(CODEWORDS_PER_SLICE)))
       read_only = 1'b1;
 
     if (!word_access | !(read_write | read_only) | (read_only & ahb_hwrite))

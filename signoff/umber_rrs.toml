@@ -32,6 +32,7 @@ lib = { slow = "$slice_views/umber_slice_slow.lib", typical = "$slice_views/umbe
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/umber_rrs.sdc"]
+vars = { UMBER_MODE = "func" }
 
 [[mode]]
 name = "shift"

@@ -24,6 +24,7 @@ model = ["models/fakeram7_64x28.sv"]
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/umber_slice.sdc"]
+vars = { UMBER_MODE = "func" }
 
 [[mode]]
 name = "shift"

@@ -1,8 +1,11 @@
-set umber_mode func
+# func and shift are the signed-off modes; the flow reads this file with
+# UMBER_MODE unset, which is func with scan enable left free
+set umber_mode flow
 if {[info exists ::env(UMBER_MODE)]} {
   set umber_mode $::env(UMBER_MODE)
 }
 set shift [expr {$umber_mode eq "shift"}]
+set func [expr {$umber_mode eq "func"}]
 
 # core clock
 set core_period [expr {$shift ? 10000 : 1176}]
@@ -37,6 +40,9 @@ if {$shift} {
 } else {
   # functional use keeps test_mode low, with the resets passing their synchronisers
   set_case_analysis 0 [get_ports test_mode]
+}
+if {$func} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # budgets count from the mean clock arrival once the tree is built
@@ -80,9 +86,13 @@ set_input_delay {*}$fabric_outside -max $scan_delay [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric_outside -max $scan_delay [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[8]}]
-# scan enable is timed on core_clk alone, and reaches the few hclk flops under the crossing bound
+# Scan enable is timed on core_clk alone, and reaches the few hclk flops under
+# the crossing bound. The flow leaves it free so that hold repair also sees the
+# shift paths, and gives it no at-speed budget because its setup is a
+# shift-mode path at 10 ns; functional sign-off holds it at 0.
 if {!$shift} {
-  set_input_delay {*}$core_outside -max 500 [get_ports scan_en]
+  set scan_en_delay [expr {$func ? 500 : 0}]
+  set_input_delay {*}$core_outside -max $scan_en_delay [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 }
 

@@ -1,8 +1,11 @@
-set umber_mode func
+# func and shift are the signed-off modes; the flow reads this file with
+# UMBER_MODE unset, which is func with scan enable left free
+set umber_mode flow
 if {[info exists ::env(UMBER_MODE)]} {
   set umber_mode $::env(UMBER_MODE)
 }
 set shift [expr {$umber_mode eq "shift"}]
+set func [expr {$umber_mode eq "func"}]
 
 # core clock
 set core_period [expr {$shift ? 10000 : 1176}]
@@ -27,6 +30,9 @@ set_load 10 [all_outputs]
 if {$shift} {
   # scan enable held high: every flop shifts and every clock gate is open
   set_case_analysis 1 [get_ports scan_en]
+}
+if {$func} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # budgets count from the mean clock arrival once the tree is built
@@ -58,7 +64,11 @@ set_input_delay {*}$outside -max $scan_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# The flow leaves scan enable free so that hold repair also sees the shift
+# paths. Its setup is a shift-mode path at 10 ns, so the flow gives it no
+# at-speed budget; functional sign-off holds it at 0.
 if {!$shift} {
-  set_input_delay {*}$outside -max 882 [get_ports scan_en]
+  set scan_en_delay [expr {$func ? 882 : 0}]
+  set_input_delay {*}$outside -max $scan_en_delay [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }

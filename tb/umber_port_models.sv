@@ -19,6 +19,7 @@ package umber_port_models_pkg;
     int rr_ready_percent;
     bit hold_answers;
     bit hold_host;
+    int host_delay_max;
     int latency_min;
     int latency_max;
 
@@ -39,6 +40,8 @@ package umber_port_models_pkg;
     logic [15:0] valid_history;
     logic [15:0] ready_history;
     int planes_sent;
+    longint credit_cycle;
+    int host_delay;
 
     function new(int index);
       channel = index;
@@ -49,6 +52,7 @@ package umber_port_models_pkg;
       latency_max = 120;
       hold_answers = 0;
       hold_host = 0;
+      host_delay_max = 0;
       hold_longest_early = 0;
       hold_longest_late = 0;
       reset();
@@ -74,6 +78,8 @@ package umber_port_models_pkg;
       valid_history = 0;
       ready_history = 0;
       planes_sent = 0;
+      credit_cycle = 0;
+      host_delay = 0;
     endfunction
 
     function bit idle();
@@ -152,6 +158,8 @@ package umber_port_models_pkg;
       if (admit) begin
         model.credits[channel]++;
         model.admits[channel]++;
+        credit_cycle = core_cycle;
+        host_delay = host_delay_max != 0 ? random.range(0, host_delay_max) : 0;
         if (model.credits[channel] > 1)
           report_error($sformatf("channel %0d given a second credit before its first was used", channel));
         if (!model.enable && core_cycle > model.control_cycle + 64)
@@ -186,7 +194,7 @@ package umber_port_models_pkg;
       bit host_ready;
       codeword_record codeword;
       answer_ready = !hold_answers && answers.size() != 0 && answer_time[0] <= core_cycle;
-      host_ready = !hold_host && host_queue.size() != 0 && model.credits[channel] > 0;
+      host_ready = !hold_host && host_queue.size() != 0 && model.credits[channel] > 0 && core_cycle >= credit_cycle + host_delay;
       if (stray_queue.size() != 0 && (stray_queue[0].kind != KIND_HOST || model.credits[channel] == 0)) begin
         current = stray_queue[0];
         stray_queue.delete(0);

@@ -943,6 +943,33 @@ module umber_rrs_tb;
     for (int channel = 0; channel < 16; channel += 3)
       void'(queue_host(channel, random.range(0, 3), 1));
     wait_drain(10000);
+
+    // three rereads on one channel of each slice while it holds rr_ready low
+    write_control(2, 1);
+    for (int lane = 0; lane < 4; lane++) begin
+      codeword_record stacked[$];
+      longint start;
+      bit failed;
+      for (int slice = 0; slice < 4; slice++) begin
+        channels[4 * slice + lane].rr_ready_percent = 0;
+        for (int count = 0; count < 3; count++)
+          stacked.push_back(queue_host(4 * slice + lane, count, 1));
+      end
+      start = core_cycle;
+      do begin
+        @(posedge core_clk);
+        failed = 1;
+        foreach (stacked[index])
+          if (stacked[index].stage != CW_AWAIT_COMMAND)
+            failed = 0;
+      end while (!failed && core_cycle < start + 8000);
+      if (!failed)
+        report_error($sformatf("lane %0d: the stacked codewords did not all fail their first decode", lane));
+      repeat (100) @(posedge core_clk);
+      for (int slice = 0; slice < 4; slice++)
+        channels[4 * slice + lane].rr_ready_percent = 100;
+      wait_drain(10000);
+    end
   endtask
 
   task automatic test_soft();
@@ -1096,6 +1123,29 @@ module umber_rrs_tb;
     cancel_queued();
     wait_drain(30000);
     check_registers();
+
+    // test_mode takes the core reset past its synchroniser, so credits return sooner
+    begin
+      int release_cycles[2];
+      for (int bypass = 0; bypass < 2; bypass++) begin
+        longint start;
+        test_mode = bypass[0];
+        core_reset_pulse(10);
+        start = core_cycle;
+        while (ch_admit == 0 && core_cycle < start + 200)
+          @(posedge core_clk);
+        release_cycles[bypass] = int'(core_cycle - reset_rise_cycle);
+        wait_credits(200);
+        test_mode = 0;
+        wait_core_ready();
+        repeat (50) @(posedge core_clk);
+      end
+      $display("first credit %0d cycles after core_rst_n rose, %0d with test_mode", release_cycles[0], release_cycles[1]);
+      if (release_cycles[1] >= release_cycles[0])
+        report_error($sformatf("test_mode did not bypass the core reset synchroniser: first credit after %0d cycles, %0d without it",
+                               release_cycles[1], release_cycles[0]));
+      ahb_expect(ADDRESS_CONTROL, 32'h0000_0102, "CONTROL after core resets in test mode");
+    end
 
     // a short core reset while a core-domain write waits for its answer
     hclk_step();
@@ -1332,6 +1382,9 @@ module umber_rrs_tb;
   endtask
 
   task automatic test_table_full();
+    bit failure_placed[4][14];
+    bit placing;
+    int placed_count;
     longint start;
     bit full;
     int reread_dispatched;
@@ -1339,6 +1392,30 @@ module umber_rrs_tb;
     write_control(1, 1);
     foreach (decoders[port])
       decoders[port].hold_status = 1;
+
+    // while its first dispatch streams, one codeword in each group of eight entries is made to fail through to a
+    // rebuild, with the groups rotated over the slices so that every group position escalates in one of them
+    foreach (failure_placed[slice, group])
+      failure_placed[slice][group] = 0;
+    placing = 1;
+    fork
+      while (placing) begin
+        foreach (model.live[index]) begin
+          codeword_record codeword;
+          codeword = model.live[index];
+          if (codeword.entry >= 0 && codeword.stage == CW_DISPATCHED && !codeword.dispatch_complete && codeword.fails == 0
+              && (codeword.entry / 8) % 4 == (codeword.slice + 3) % 4 && !failure_placed[codeword.slice][codeword.entry / 8]) begin
+            codeword.fails = model.steps + 2;
+            failure_placed[codeword.slice][codeword.entry / 8] = 1;
+          end
+        end
+        repeat (16) @(posedge core_clk);
+      end
+    join_none
+
+    // host planes start up to 40 cycles after their credit, so a credited entry is seen waiting for its header
+    foreach (channels[channel])
+      channels[channel].host_delay_max = 40;
     for (int channel = 0; channel < 16; channel++)
       for (int count = 0; count < 34; count++)
         void'(queue_host(channel, count % 4, count < 2 ? 1 : 0));
@@ -1360,6 +1437,21 @@ module umber_rrs_tb;
         report_error($sformatf("slice %0d gave credits beyond its %0d entries", slice, TRACKED_CODEWORDS));
     for (int slice = 0; slice < 4; slice++)
       ahb_expect(16'h0200 + 16'(slice * 32), TRACKED_CODEWORDS, $sformatf("ENTRIES_IN_USE of full slice %0d", slice));
+    foreach (channels[channel])
+      channels[channel].host_delay_max = 0;
+
+    start = core_cycle;
+    do begin
+      repeat (32) @(posedge core_clk);
+      placed_count = 0;
+      foreach (failure_placed[slice, group])
+        placed_count += failure_placed[slice][group];
+    end while (placed_count < 14 && core_cycle < start + 16000);
+    placing = 0;
+    for (int slice = 0; slice < 4; slice++)
+      for (int group = (slice + 3) % 4; group * 8 < TRACKED_CODEWORDS; group += 4)
+        if (!failure_placed[slice][group])
+          report_error($sformatf("no codeword of slice %0d was dispatched from entries %0d to %0d", slice, group * 8, group * 8 + 7));
 
     // reread data must come through while host reads wait for credits
     foreach (decoders[port])
@@ -1382,6 +1474,9 @@ module umber_rrs_tb;
       decoders[port].hold_status = 0;
       decoders[port].release_statuses(0);
     end
+    wait_drain(escalation_limit(700, 3000, 3800));
+    if (model.rebuilds_started != 14)
+      report_error($sformatf("%0d rebuilds ran, expected 14", model.rebuilds_started));
   endtask
 
   task automatic test_status_edge();

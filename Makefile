@@ -1,0 +1,157 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= $(CURDIR)/build
+NUM_CORES ?= 8
+
+RTL ?= $(CURDIR)/rtl
+SLICE_SDC ?= $(CURDIR)/flow/constraints/umber_slice.sdc
+TOP_SDC ?= $(CURDIR)/flow/constraints/umber_rrs.sdc
+
+# the platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin, and the clock gates and scan flops stay usable so
+# that the flow can size them.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# $(1) is the level
+orfs = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) \
+  RESULTS_DIR=$(BUILD)/$(1)/results \
+  LOG_DIR=$(BUILD)/$(1)/logs \
+  REPORTS_DIR=$(BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(BUILD)/$(1)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  UMBER_RTL=$(RTL)
+
+slice_flow = $(call orfs,umber_slice) SDC_FILE=$(SLICE_SDC)
+top_flow = $(call orfs,umber_rrs) SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(BUILD)/umber_slice/results
+
+# cells, area, Vt share and slack of a stage's database
+REPORT_STAGE ?= 3_3_place_gp
+report = RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl REPORT_DB=$(REPORT_STAGE).odb \
+  REPORT_SDC=2_floorplan.sdc RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) run
+
+# the top reads the slice from abstracts of this stage
+SLICE_ABSTRACT_STAGE ?= 3_place
+
+.PHONY: all synth floorplan place model ci
+all: place
+
+synth: slice-synth top-synth
+floorplan: slice-floorplan top-floorplan
+place: slice-place top-place
+
+model:
+	$(MAKE) -C model
+
+# ORFS does not track its settings, so a change of a level's settings or
+# scripts clears that level's floorplan and placement
+flow_hooks = $(addprefix flow/scripts/,floorplan_util.tcl scan_replace.tcl scan_stitch.tcl)
+settings = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(flow_hooks)
+
+# slice
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-image slice-report slice-clean
+slice_results = $(BUILD)/umber_slice/results
+
+$(slice_results)/settings.stamp: $(call settings,umber_slice)
+	$(slice_flow) clean_floorplan clean_place
+	mkdir -p $(@D)
+	touch $@
+
+slice-synth:
+	$(slice_flow) synth
+
+slice-floorplan: $(slice_results)/settings.stamp
+	$(slice_flow) floorplan
+
+slice-place: $(slice_results)/settings.stamp
+	$(slice_flow) place
+	$(MAKE) slice-image
+
+# one corner a session, so that each view carries its own corner's arcs
+slice_abstract = $(slice_flow) RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+  ABSTRACT_SOURCE=$(SLICE_ABSTRACT_STAGE) RUN_LOG_NAME_STEM=abstract_$(1) CORNERS=$(1) run
+
+slice-abstract: slice-place
+	$(MAKE) $(slice_results)/umber_slice.lef
+
+$(slice_results)/umber_slice.lef: $(slice_results)/$(SLICE_ABSTRACT_STAGE).odb
+	$(call slice_abstract,slow)
+	$(call slice_abstract,typical)
+	$(call slice_abstract,fast)
+
+slice-image:
+	$(slice_flow) RUN_SCRIPT=$(CURDIR)/flow/scripts/save_layout.tcl \
+	  LAYOUT_DB=3_place.odb RUN_LOG_NAME_STEM=layout_image run
+
+slice-report:
+	$(slice_flow) $(report)
+
+slice-clean:
+	rm -rf $(BUILD)/umber_slice
+
+# top
+.PHONY: top-synth top-floorplan top-place top-image top-report top-clean
+top_results = $(BUILD)/umber_rrs/results
+
+$(top_results)/settings.stamp: $(call settings,umber_rrs)
+	$(top_flow) clean_floorplan clean_place
+	mkdir -p $(@D)
+	touch $@
+
+# the netlist alone, since linking it needs the slice's abstract
+top-synth:
+	$(top_flow) $(top_results)/1_2_yosys.v
+
+top-floorplan: slice-abstract $(top_results)/settings.stamp
+	$(top_flow) floorplan
+
+top-place: top-floorplan $(top_results)/settings.stamp
+	$(top_flow) place
+	$(MAKE) top-image
+
+top-image:
+	$(top_flow) RUN_SCRIPT=$(CURDIR)/flow/scripts/save_layout.tcl \
+	  LAYOUT_DB=3_place.odb RUN_LOG_NAME_STEM=layout_image run
+
+top-report:
+	$(top_flow) $(report)
+
+top-clean:
+	rm -rf $(BUILD)/umber_rrs
+
+# checks of every landing, in two branches side by side: the function checks
+# at 6 threads, and the slice through global placement at NUM_CORES with the
+# early sign-off runs and the floorplan check
+ci_slice_db = $(slice_results)/3_3_place_gp.odb
+CI_OUT = $(BUILD)/ci
+
+.PHONY: ci ci-function ci-flow reset-sim scan-sim scan-sim-bad
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	signoff run signoff/umber_rrs.toml --only lock,design,bench,mutants --out $(CI_OUT)/umber_rrs-function -j 6
+	signoff run signoff/umber_slice.toml --only lock,design,bench --out $(CI_OUT)/umber_slice-function -j 6
+
+ci-flow: $(slice_results)/settings.stamp
+	$(slice_flow) $(ci_slice_db)
+	CHECK_DB=$(ci_slice_db) CHECK_SETTINGS=flow/umber_slice/config.mk FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -threads 2 flow/check/floorplan.tcl
+	signoff run signoff/umber_slice.toml --early $(ci_slice_db) --out $(CI_OUT)/umber_slice-early
+	$(MAKE) top-synth
+	signoff run signoff/umber_rrs.toml --early $(top_results)/1_2_yosys.v --out $(CI_OUT)/umber_rrs-early
+
+# project simulations
+reset-sim:
+	FLOW_HOME=$(FLOW_HOME) tests/reset/run.sh
+
+slice_scan_sim = python3 tests/scan/scan_sim.py --design $(slice_results)/3_place.odb \
+  --chains $(BUILD)/umber_slice/reports/scan_chains.rpt --work $(BUILD)/scan_sim/umber_slice
+
+scan-sim:
+	FLOW_HOME=$(FLOW_HOME) $(slice_scan_sim)
+
+# the check's own bad case: one chain cut, which must fail
+scan-sim-bad:
+	! FLOW_HOME=$(FLOW_HOME) $(slice_scan_sim) --break-chain 3

@@ -1,0 +1,4 @@
+# the platform leaves M8 and M9 without resistance, which stops the drop
+# analysis of a grid that uses them, so they get the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -11,8 +11,9 @@ TOP_SDC ?= $(CURDIR)/flow/constraints/umber_rrs.sdc
 # that the flow can size them.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
-# $(1) is the level
-orfs = $(MAKE) -C $(FLOW_HOME) \
+# $(1) is the level. ORFS runs one step at a time: under a parallel make it
+# asks for 2_1_floorplan.sdc before the step that writes it.
+orfs = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) \
   RESULTS_DIR=$(BUILD)/$(1)/results \

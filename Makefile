@@ -47,7 +47,7 @@ model:
 
 # ORFS does not track its settings, so a change of a level's settings or
 # scripts clears that level's floorplan and placement
-flow_hooks = $(addprefix flow/scripts/,floorplan_util.tcl scan_replace.tcl scan_stitch.tcl)
+flow_hooks = $(addprefix flow/scripts/,floorplan_util.tcl scan_replace.tcl scan_stitch.tcl connect_supplies.tcl)
 settings = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(flow_hooks)
 
 # slice

@@ -184,6 +184,34 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 verdict [expr {![llength $crossed]}] macros/apart "[llength $crossed] overlapping pairs [some $crossed]"
 
+# macros fixed on the manufacturing grid
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set loose {}
+foreach inst $macros {
+  set location [$inst getLocation]
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  if {!$fixed || [lindex $location 0] % $grid || [lindex $location 1] % $grid} {
+    lappend loose [$inst getName]
+  }
+}
+verdict [expr {![llength $loose]}] macros/legal "[llength $loose] macros not fixed on the [microns $grid] um grid [some $loose]"
+
+# every supply pin on a supply net
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict [expr {![llength $open_supplies]}] supply/connected "[llength $open_supplies] supply pins on no supply net [some $open_supplies]"
+
 # the rows' halo is the keep-out that placement honours beside a macro
 set halo_x 0.0
 set halo_y 0.0

@@ -53,6 +53,10 @@ export PDN_TCL = $(UMBER_FLOW)/umber_slice/pdn.tcl
 # placement, with the chains stitched by location before the pins are placed
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UMBER_FLOW)/scripts/scan_stitch.tcl
 
+# cells added during placement get their supply pins connected
+export POST_GLOBAL_PLACE_TCL = $(UMBER_FLOW)/scripts/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(UMBER_FLOW)/scripts/connect_supplies.tcl
+
 export PRE_IO_PLACEMENT_TCL = $(UMBER_FLOW)/umber_slice/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -132,7 +132,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
-	signoff run signoff/umber_rrs.toml --only lock,design,bench,mutants --out $(CI_OUT)/umber_rrs-function -j 6
+	signoff run signoff/umber_rrs.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/umber_rrs-function -j 6
 	signoff run signoff/umber_slice.toml --only lock,design,bench --out $(CI_OUT)/umber_slice-function -j 6
 
 ci-flow: $(slice_results)/settings.stamp

@@ -147,6 +147,8 @@ Utilization is standard-cell area over the partition core less macro footprints.
      - 6,829
      - 55.0%
 
+The first cut (124.416 x 103.68 um on the kit's grid) measured 54.8% at placement with scan inserted and 128 tracked codewords, before clock tree and repair, which add several points. The outline was therefore widened with the same formula to 129.6 x 108 um, on a grid common to the sites, the rows and the M4 and M5 tracks. Its core less macros is 7,421 um², and with 112 tracked codewords the placed slice uses 3,319 um² of it, 44.7% (run p2). The clock tree, hold buffers and the final revision's 8% come on top of that.
+
 ``TRACKED_CODEWORDS`` moves the slice's size more than anything else, and throughput does not depend on it. It was planned at 128 and is set from the first synthesis, within the accepted range of 96 to 160, to the value whose slice comes nearest 22,000 cells. That value is 112 (``CODEWORDS_PER_SLICE`` in the package). The flow's synthesis of the slice, before scan, gave these counts:
 
 .. list-table:: Slice cells against tracked codewords (flow synthesis at the slow corner)
@@ -170,7 +172,7 @@ The context table stays a ``fakeram7_128x64``, of which 112 rows are used. Above
 Die outline
 ~~~~~~~~~~~
 
-The die is 3 + 104 + 22 = 129 um high (port buffer strip, slice, north band) and 10 + 4 x 124 + 3 x 10 + 44 = 580 um wide (west end, slices, channels, east end), an aspect of 4.5:1 and an area of 74,820 um². The east end's 44 um holds the two accumulators side by side (33.4 um) and a 10 um column for the rebuild datapath and the ``rb_*`` stage.
+The die is 3 + 104 + 22 = 129 um high (port buffer strip, slice, north band) and 10 + 4 x 124 + 3 x 10 + 44 = 580 um wide (west end, slices, channels, east end), an aspect of 4.5:1 and an area of 74,820 um². With the widened slice the die became 603.072 x 133.92 um, with the same 10 um channels, a 44 um east end and a 21.8 um band. The first placement's global route did not converge in that band (run p1), so the band height is still open. The east end's 44 um holds the two accumulators side by side (33.4 um) and a 10 um column for the rebuild datapath and the ``rb_*`` stage.
 
 The top's core less slices and macros is 74,820 - 51,584 - 2,809 = 20,427 um², so the top's own utilization is about 14% (final) and 13% (base). The outline of the top is set by the slices and the band's wires, not by its cells. The 55% figure is therefore the sizing target of the slices and an upper bound at the top, where the local density of the crossbar region is what the floorplan check watches.
 

@@ -1,0 +1,63 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is the worst setup slack at SS (0.63 V, 100 C) with the specification's uncertainty and 5% derates, read by OpenSTA with placement parasitics and ideal clocks; TNS in ns; hold at FF with ideal clocks. Utilization is standard-cell area over core less macros. Overflow is global-route overflow. No run has reached detailed routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - p1
+     - RTL of about 01:10, not committed separately
+     - ``umber_slice``
+     - global route (trial)
+     - -155.6, +4.7 after the SDC fix
+     - -430, 0 after
+     - -11
+     - 0
+     - not run
+     - 23,653
+     - 46.9%
+   * - p1
+     - same
+     - ``umber_rrs``
+     - global route (trial, stopped)
+     - -117.7, +49.1 after the SDC fix
+     - -92, 0 after
+     - -2.6
+     - not converged after 30 min
+     - not run
+     - 21,227
+     - 14.9%
+   * - p2
+     - 4d7b15d RTL, flow e16aae6
+     - ``umber_slice``
+     - placement
+     - -15.7
+     - -0.016
+     - -10.5
+     - not run
+     - not run
+     - 22,493
+     - 44.7%
+   * - p2
+     - 4d7b15d RTL, flow e16aae6
+     - ``umber_rrs``
+     - placement
+     - +21.5
+     - 0
+     - -2.4
+     - not run
+     - not run
+     - 21,239
+     - 14.9%

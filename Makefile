@@ -127,7 +127,7 @@ top-clean:
 ci_slice_db = $(slice_results)/3_3_place_gp.odb
 CI_OUT = $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow reset-sim scan-sim scan-sim-bad
+.PHONY: ci ci-function ci-flow reset-sim scan-sim scan-sim-top scan-sim-bad
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
@@ -152,6 +152,11 @@ slice_scan_sim = python3 tests/scan/scan_sim.py --design $(slice_results)/3_plac
 
 scan-sim:
 	FLOW_HOME=$(FLOW_HOME) $(slice_scan_sim)
+
+scan-sim-top:
+	FLOW_HOME=$(FLOW_HOME) python3 tests/scan/scan_sim.py --design $(top_results)/3_place.odb \
+	  --chains $(BUILD)/umber_rrs/reports/scan_chains.rpt --slice $(slice_results)/3_place.odb \
+	  --slice-chains $(BUILD)/umber_slice/reports/scan_chains.rpt --work $(BUILD)/scan_sim/umber_rrs
 
 # the check's own bad case: one chain cut, which must fail
 scan-sim-bad:

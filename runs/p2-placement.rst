@@ -57,6 +57,8 @@ Its worst internal path has +48 ps. The top's worst path is ``u_rebuild.failed_e
 
 The scan shift simulation passes on the placed slice (eight chains, 649 bits each, no wrong bit) and fails with chain 3 cut, as it must. The supply check added in e16aae6 found 4,030 supply pins of timing-driven placement buffers on no supply net in this slice; the CI's dry run after that commit passes it.
 
-Not run: global route of this placement, clock trees, routing, IR drop, the whole sign-off run, the scan shift simulation of the top.
+The top's scan shift simulation, with the placed slices, also passes: eight core chains of 2,512 or 2,513 flops and the ``hclk`` chain of 93, 5,154 shift cycles, no wrong bit.
+
+Not run: global route of this placement, clock trees, routing, IR drop, the whole sign-off run.
 
 .. image:: images/umber_slice-p2-place.png

@@ -37,7 +37,7 @@ Figures below come from the RTL, testbench and constraints of commit 4d7b15d and
 - With every lane holding a credit, a slice makes its multi-sense reads one at a time, about 2,300 cycles each (interface document, Where requests meet). This bears on the final revision's tail latency.
 - The mutant check passes with no margin over all modules (26 of 30). Survivor 105 cannot be reached from the ports, and survivors 3, 7, 17, 28, 96, 97, 106 and 107 still lack a test.
 - The Murphi models do not check that a multi-sense read cannot starve behind member reads; the sequencer document argues it.
-- The scan shift simulation passes on the placed slice of run p2 (eight chains of 521 flops) and fails as it should with one chain cut; the top was last shifted on an earlier placement. It and the four-state reset simulation are not part of CI.
+- The scan shift simulation passes on the placed slice of run p2 (eight chains of 521 flops) and on the placed top with its slices (eight core chains of 2,512 or 2,513 flops and one hclk chain of 93), and fails as it should with one slice chain cut. It and the four-state reset simulation are not part of CI.
 - The locked sign-off limits plan 44,000 cells a slice and 34,000 at the top, twice the specification's estimates. The size check passes at either figure.
 
 ## Tools
@@ -52,7 +52,7 @@ The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), 
 | `make place` | Both levels through placement: slice, its abstract, then the top. |
 | `make model` | The Murphi models of the tag lifecycle and the sequencer pipeline (outside CI). |
 | `make reset-sim` | The four-state reset simulation in Icarus. |
-| `make scan-sim` | The scan shift simulation of the placed slice. |
+| `make scan-sim`, `make scan-sim-top` | The scan shift simulation of the placed slice, or of the placed top with its slices. |
 
 `build/` is a link to a folder outside the checkout (for example `ln -s /var/cache/umber-build build`), and every result can be rebuilt from committed files.
 

@@ -1,7 +1,7 @@
 Umber-RRS design review
 =======================
 
-The plan was reviewed once, before any design work, from the requirements and the plan alone. Concrete cases were worked through it step by step and its budgets were recomputed, and only faults that could be shown with a failing case were reported. Each fix is now part of the Umber-RRS specification. The last column names the test or run that covers the finding. None of them had been run when this table was written, and their results are kept in the run records.
+The plan was reviewed once, before any design work, from the requirements and the plan alone. Concrete cases were worked through it step by step and its budgets were recomputed, and only faults that could be shown with a failing case were reported. Each fix is now part of the Umber-RRS specification. The last column names the test or run that covers the finding. The testbench runs, the assertion and the models named there pass in CI. The four-state reset simulation passes. The runs on a routed design named for findings 1, 10 and 11 (placed timing of the grant and link paths, sign-off clock checks at every corner, sign-off IR drop) wait for the clock tree and routing, and their results will be kept in the run records.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,5 @@
-# nets below a clock net, through the buffers and inverters of the tree
+# nets below a clock net, through the buffers and inverters of the tree, and
+# the net above each of them
 proc clock_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -17,6 +18,7 @@ proc clock_leaf_nets {root} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
+            dict set ::clock_parent [[$output getNet] getName] $net
           }
         }
       } elseif {[string match *DF* $master_name]} {
@@ -31,18 +33,52 @@ proc clock_leaf_nets {root} {
   return $leaves
 }
 
-proc net_driver_location {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return $iterm
     }
   }
   return {}
 }
 
-# each SRAM clock pin joins the nearest leaf of its own clock's register tree
+# earliest arrival of a rising clock edge at a pin, in ps, over the corners
+proc fast_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  if {$path eq "NULL"} {
+    error "post_cts: no arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc mean_fast_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [fast_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# the stock flow skips repair after the tree, so re-read the constraints with the
+# tree built (the budgets then count from the mean clock arrival)
+set ::clock_tree_built 1
+read_sdc $::env(UMBER_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# An SRAM input needs 50 ps of hold at every corner, which took up to 16 hold
+# buffers an input with the SRAM clocked with its registers (run r1). Each SRAM
+# clock pin is therefore driven by a buffer beside it, whose input climbs the
+# tree from the nearest register leaf until the SRAM is clocked this far ahead
+# of the registers at the fast corner, but not twice as far. Setup into the
+# SRAM loses about twice the lead at the slow corner, and its read paths gain it.
+set sram_clock_lead 45.0
+
 set block [ord::get_db_block]
-set sram_pins {}
+set ::clock_parent [dict create]
+set index 0
 foreach pair $::sram_clock_pins {
   lassign $pair inst_name net_name
   set inst [$block findInst $inst_name]
@@ -50,13 +86,23 @@ foreach pair $::sram_clock_pins {
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set leaves [clock_leaf_nets [$block findNet $net_name]]
+  set register_pins {}
+  foreach leaf $leaves {
+    foreach load [$leaf getITerms] {
+      if {[$load isInputSignal] && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+        lappend register_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+  }
+  set register_mean [mean_fast_arrival $register_pins]
+  set latest [expr {$register_mean - $sram_clock_lead}]
+  set earliest [expr {$register_mean - 2.0 * $sram_clock_lead}]
+
   set best {}
   set best_distance {}
-  foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
-    set location [net_driver_location $leaf]
-    if {$location eq {}} {
-      continue
-    }
+  foreach leaf $leaves {
+    set location [[[net_driver $leaf] getInst] getLocation]
     set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
     if {$best eq {} || $distance < $best_distance} {
       set best $leaf
@@ -66,28 +112,39 @@ foreach pair $::sram_clock_pins {
   if {$best eq {}} {
     error "post_cts: no clock leaf found for $inst_name on $net_name"
   }
+
   $iterm connect $best
-  puts [format "post_cts: %s clk on %s, driver %.1f um away" $inst_name [$best getName] [ord::dbu_to_microns $best_distance]]
-  lappend sram_pins [list $inst_name [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
-}
-
-# a buffer beside each pin carries the long wire at low load, so the SRAM's
-# clock delay scales with cells as the registers' does (run r1)
-estimate_parasitics -placement
-set index 0
-foreach entry $sram_pins {
-  lassign $entry inst_name pin_x pin_y
+  estimate_parasitics -placement
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $inst_name/clk] \
-    -location [list $pin_x $pin_y] -buffer_name sram_clock_buffer_$index -net_name sram_clock_net_$index
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name sram_clock_buffer_$index -net_name sram_clock_net_$index
+  set buffer_input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
   incr index
-}
 
-# the stock flow skips repair after the tree, so re-read the constraints with the
-# tree built (the budgets then count from the mean clock arrival) and repair here
-set ::clock_tree_built 1
-read_sdc $::env(UMBER_SDC_FILE)
-set_propagated_clock [all_clocks]
+  set chosen $best
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  set arrival [fast_arrival [get_pins $inst_name/clk]]
+  while {$arrival > $latest && [dict exists $::clock_parent [$chosen getName]]} {
+    set parent [dict get $::clock_parent [$chosen getName]]
+    $buffer_input connect $parent
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 1
+    set parent_arrival [fast_arrival [get_pins $inst_name/clk]]
+    if {$parent_arrival < $earliest} {
+      $buffer_input connect $chosen
+      break
+    }
+    set chosen $parent
+    set arrival $parent_arrival
+  }
+  puts [format "post_cts: %s clk from %s, registers %.1f ps, SRAM %.1f ps (fast)" \
+    $inst_name [$chosen getName] $register_mean $arrival]
+}
 estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+source $::env(UMBER_FLOW)/scripts/gate_balance.tcl
 
 # a level may balance its tree against its blocks before repair
 set balance_script $::env(UMBER_FLOW)/$::env(DESIGN_NAME)/clock_balance.tcl

@@ -80,6 +80,35 @@ foreach slice $::slice_clock_pins {
   lappend slice_pins [get_pins $slice/core_clk]
 }
 
+# the arms differ in length, and slice 0's arrived 55 ps after the others (run
+# r1), so each early arm is delayed at its slice pin to the latest one
+set delay_cell BUFx4_ASAP7_75t_L
+for {set stage 0} {$stage < 8} {incr stage} {
+  estimate_parasitics -placement
+  set latest 0.0
+  foreach pin $slice_pins {
+    set latest [expr {max($latest, [rise_arrival $pin])}]
+  }
+  set early_pins {}
+  foreach pin $slice_pins {
+    if {$latest - [rise_arrival $pin] > 12.0} {
+      lappend early_pins $pin
+    }
+  }
+  if {[llength $early_pins] == 0} {
+    break
+  }
+  foreach pin $early_pins {
+    set slice [get_name [get_cells -of_objects $pin]]
+    lassign [iterm_centre [[$block findInst $slice] findITerm core_clk]] pin_x pin_y
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list $pin_x [expr {$pin_y + 2.0}]] \
+      -buffer_name ${slice}_arm_delay_$stage -net_name ${slice}_arm_delay_net_$stage
+  }
+}
+foreach pin $slice_pins {
+  puts [format "clock_balance: arm ends at %s, %.1f ps" [get_full_name $pin] [rise_arrival $pin]]
+}
+
 set register_pins {}
 foreach pin [get_pins [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins]] {
   set cell [get_cells -of_objects $pin]
@@ -89,7 +118,6 @@ foreach pin [get_pins [all_registers -clock [get_clocks core_clk] -edge_triggere
 }
 
 # delay whichever side is early, one buffer at a time
-set delay_cell BUFx4_ASAP7_75t_L
 for {set stage 0} {$stage < 24} {incr stage} {
   estimate_parasitics -placement
   report_tns -digits 1

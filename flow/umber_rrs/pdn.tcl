@@ -22,16 +22,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# V6 cuts must stand 45 nm apart and V8 cuts clear their wires, which the
-# default via arrays do not
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# the default V6 arrays put cuts 34 nm apart against the rule's 45 nm, and V8
+# cuts must clear their wires
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices: the top's M7 straps land on each slice's M6 supply pins
 define_pdn_grid -name slice -macro -cells umber_slice -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # accumulators: M4 supply bars under the M5 straps
 define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE \

@@ -199,12 +199,14 @@ top-clocks:
 
 flat-timing:
 	mkdir -p $(BUILD)/flat_timing
+	status=0; \
 	for mode in func shift; do \
 	  UMBER_MODE=$$mode TOP_RESULTS=$(top_results) SLICE_RESULTS=$(slice_results) TOP_SDC=$(TOP_SDC) \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    sta -no_splash -exit flow/scripts/flat_timing.tcl > $(BUILD)/flat_timing/$$mode.log 2>&1 || exit 1; \
-	  grep -A3 "^flat timing\|^worst" $(BUILD)/flat_timing/$$mode.log; \
-	done
+	    sta -no_splash -exit flow/scripts/flat_timing.tcl > $(BUILD)/flat_timing/$$mode.log 2>&1 || status=1; \
+	  grep "^flat timing\|^corner\|^worst" $(BUILD)/flat_timing/$$mode.log; \
+	done; \
+	exit $$status
 
 # every level from its sources to GDS, then the sign-off command and the
 # project's own checks; a failing step does not stop the ones after it

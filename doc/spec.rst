@@ -350,7 +350,7 @@ The ``ch_*`` and ``rr_*`` ports go through a buffer in the 3 um strip straight t
 Clocks
 ------
 
-``core_clk`` enters on the west edge and is carried unloaded along the band to the die centre (x = 301.5 um), through a buffer every 60 um. There it splits into a west arm and an east arm of equal delay, which are the levels of the tree builder's H-tree from the centre. The tree builder reads each slice's own insertion delay from the slice's timing view and balances it with the top's registers. SRAM clock pins, at both levels, are taken off the clock net before the tree is built and joined to the nearest leaf that clocks registers afterwards, because the tree builder would otherwise give them a tree of their own, clocked well ahead of the registers. The taps of the arms feed the four slice clock pins, the crossbar, arbiter and ``dec_*`` registers at the centre, the ``rb_*`` registers and rebuild engine at the east end, and the core side of the crossing at the west end, all at the same insertion delay. A slice's registers see the top's delay to its clock pin plus the slice's own insertion delay. The top's tree is balanced to that sum, so the top's registers arrive with the slices' registers, which only flat timing across both levels shows. The top's port registers must lie within the sign-off window around the mean arrival at every corner. A trunk tapped along its length would put the east end about 105 ps late against the centre, outside that window.
+``core_clk`` enters on the west edge and is carried unloaded along the band to the die centre (x = 301.5 um), through a buffer every 60 um. There it splits into a west arm and an east arm of equal delay, which are the levels of the tree builder's H-tree from the centre. The tree builder reads each slice's own insertion delay from the slice's timing view and balances it with the top's registers. SRAM clock pins, at both levels, are taken off the clock net before the tree is built, because the tree builder would otherwise give them a tree of their own. Afterwards each SRAM clock pin is driven by a buffer beside it, whose input is joined to the tree above the nearest register leaf, at the first level that clocks the SRAM at least 45 ps and at most 90 ps ahead of the mean register arrival at FF. An SRAM input needs 50 ps of hold at every corner, and the lead meets most of it without hold buffers. It costs the SRAM's write paths about twice the lead in setup at SS, which they have to spare, and its read paths gain the same. The registers behind a clock gate hang on a subtree of their own, which the tree builder balances against the free registers only coarsely. A gate whose registers arrive more than 15 ps before the free registers' mean at SS gets delay buffers ahead of its clock pin. Each slice's arm is delayed at its clock pin to the latest arm. The taps of the arms feed the four slice clock pins, the crossbar, arbiter and ``dec_*`` registers at the centre, the ``rb_*`` registers and rebuild engine at the east end, and the core side of the crossing at the west end, all at the same insertion delay. A slice's registers see the top's delay to its clock pin plus the slice's own insertion delay. The top's tree is balanced to that sum, so the top's registers arrive with the slices' registers, which only flat timing across both levels shows. The top's port registers must lie within the sign-off window around the mean arrival at every corner. A trunk tapped along its length would put the east end about 105 ps late against the centre, outside that window.
 
 ``hclk`` enters on the west edge and stays in the west end, where the AHB-Lite unit is its only load. In shift mode both clocks run at 100 MHz through the same trees. Clock gates are ICG cells behind one wrapper, with the test enable on ``scan_en``.
 

@@ -33,14 +33,17 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 puts "flat timing, mode $::env(UMBER_MODE)"
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
 report_clock_skew -setup -scenes slow -digits 1
 report_clock_skew -hold -scenes fast -digits 1
 
-# setup is judged at the slow corner and hold at the fast one, over all scenes
-set setup [sta::time_sta_ui [worst_slack -max]]
-set hold [sta::time_sta_ui [worst_slack -min]]
+foreach corner {slow fast} {
+  puts [format "corner %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
 puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 if {$setup < 0 || $hold < 0} {
   puts "flat timing: FAIL"

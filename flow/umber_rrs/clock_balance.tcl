@@ -85,6 +85,7 @@ foreach slice $::slice_clock_pins {
 set delay_cell BUFx4_ASAP7_75t_L
 for {set stage 0} {$stage < 8} {incr stage} {
   estimate_parasitics -placement
+  report_worst_slack -max -digits 1
   set latest 0.0
   foreach pin $slice_pins {
     set latest [expr {max($latest, [rise_arrival $pin])}]

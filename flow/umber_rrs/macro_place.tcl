@@ -37,6 +37,51 @@ foreach slice $slices orientation {R0 R0 MY MY} {
 }
 set east_end_left [expr {$x - $channel_width}]
 
+# The top's router reached slice 3's cfg_rdata[18] pin only at its edge, boxed in
+# by the band's supply straps, and stopped with a connectivity error (DRT-0206,
+# runs r1 and r2). The rows of a strip above each slice are cut, so that the
+# strip holds no cells, taps or M5 straps and the north pins have room for
+# access. The strip ends on a row edge.
+set access_strip 3.0
+set strip_bottom [[[lindex $slices 0] getBBox] yMax]
+set strip_top [ord::microns_to_dbu [expr {$core_bottom \
+  + [snap_up [expr {[ord::dbu_to_microns $strip_bottom] + $access_strip - $core_bottom}] 0.27]}]]
+set slice_spans [lsort -integer -index 0 [lmap slice $slices {
+  list [[$slice getBBox] xMin] [[$slice getBBox] xMax]
+}]]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] < $strip_bottom || [$row_box yMax] > $strip_top} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set origin_x [lindex [$row getOrigin] 0]
+  set origin_y [lindex [$row getOrigin] 1]
+  set orient [$row getOrient]
+  set name [$row getName]
+  set pieces {}
+  set start [$row_box xMin]
+  foreach span $slice_spans {
+    lappend pieces [list $start [lindex $span 0]]
+    set start [lindex $span 1]
+  }
+  lappend pieces [list $start [$row_box xMax]]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece left right
+    set first [expr {int(ceil(double($left - $origin_x) / $site_width))}]
+    set last [expr {int(floor(double($right - $origin_x) / $site_width))}]
+    if {$last - $first < 1} {
+      continue
+    }
+    odb::dbRow_create $block ${name}_$index $site [expr {$origin_x + $first * $site_width}] \
+      $origin_y $orient HORIZONTAL [expr {$last - $first}] $site_width
+    incr index
+  }
+}
+
 # rebuild accumulators as a facing pair in the east end, the XOR column between
 # them and the rebuild and rb_ stages above them
 set accumulators [macros_of_master fakeram_256x128]

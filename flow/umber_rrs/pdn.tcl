@@ -28,9 +28,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# slices: the top's M7 straps land on each slice's M6 supply pins
+# slices: the top's M7 straps land on each slice's M6 supply pins. The band's
+# M5 straps stop at the top row edge of the strip above each slice, which is
+# kept free for access to the slice's north pins (see macro_place.tcl).
 define_pdn_grid -name slice -macro -cells umber_slice -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {1.08 1.08 1.08 3.186}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # accumulators: M4 supply bars under the M5 straps

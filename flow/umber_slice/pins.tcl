@@ -8,11 +8,6 @@ set die_width [ord::dbu_to_microns [$die dx]]
 # corner, at every second M5 track less the tracks under the supply straps
 set link_span 40.0
 
-# The top's router reached one pin of the default length only at its edge, and
-# stopped with a connectivity error (DRT-0206, runs r1 and r2). Longer pins give
-# it access points inside them.
-set_pin_length -hor_length 0.288 -ver_length 0.288
-
 # channel streams and reread commands, lane 0 west to lane 3 east
 set lane_width [expr {$die_width / 4.0}]
 for {set lane 0} {$lane < 4} {incr lane} {

@@ -15,3 +15,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(UMBER_FLOW)/scripts/layer_rc.tcl
+
+# the slice's own layout goes into the top's GDS
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds

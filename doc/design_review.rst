@@ -1,7 +1,7 @@
 Umber-RRS design review
 =======================
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Concrete cases were worked through it step by step and its budgets were recomputed, and only faults that could be shown with a failing case were reported. A second review of the plan, again with nothing run, gave findings 12 to 15, and each was then traced through the RTL. Each fix is now part of the Umber-RRS specification. The last column names the test or run that covers the finding. The testbench runs, the assertions and the models named for findings 1 to 14 pass in CI. Finding 15 is not visible at the top's ports, since the pins lie between the slices and the top and are held at 0 in the base revision, so only the netlist checks named can cover it. The four-state reset simulation passes. The runs on a routed design named for findings 1, 10 and 11 (placed timing of the grant and link paths, sign-off clock checks at every corner, sign-off IR drop) wait for the clock tree and routing, and their results will be kept in the run records.
+The plan was reviewed before any design work, from the requirements and the plan alone. Concrete cases were worked through it step by step and its budgets were recomputed, and only faults that could be shown with a failing case were reported. A second review of the plan, again with nothing run, gave findings 12 to 15, and each was then traced through the RTL. Each fix is now part of the Umber-RRS specification. The last column names the test or run that covers the finding. The testbench runs, the assertions and the models named for findings 1 to 14 pass in CI. Finding 15 is not visible at the top's ports, since the pins lie between the slices and the top and are held at 0 in the base revision, so only the netlist checks named can cover it. The four-state reset simulation passes. Run r2 ran the layout checks named for findings 1 and 10 as far as its layouts went. The grant and link paths of slices 0 and 3 are met on the globally routed top (finding 1). The top's registers spread over about 200 ps at SS, so finding 10 is not met. Sign-off IR drop (finding 11) needs a routed layout and has not run. The run record of r2 gives the figures.
 
 .. list-table::
    :header-rows: 1

@@ -93,14 +93,14 @@ The die is a strip of about 4.5:1 between the flash channel controllers on the s
      - 107 to 129
      -
 
-The link corners of slices 1 and 2 lie on either side of the centre channel, under the crossbar. Those of slices 0 and 3 are about 140 um away, so the spare cycle of the dispatch chain is reserved for their links.
+A strip of 3.2 um above each slice, ending on a row edge, has its rows cut and holds none of the band's M5 straps, so that the top's router has room to reach the slice's north pins. The link corners of slices 1 and 2 lie on either side of the centre channel, under the crossbar. Those of slices 0 and 3 are about 140 um away, so the spare cycle of the dispatch chain is reserved for their links.
 
 Inside a slice (shown R0), the ingest lanes and reread queues lie along the south edge under their pins. The four staging banks stand as two facing pairs (MY then R0) with a datapath column between the banks of each pair, where the write and read muxes sit. The sequencer, context table and retry table lie toward the link corner, and the dispatch queue and link registers at the corner itself.
 
 Sizes and margins
 -----------------
 
-No layout has been built yet. Every size, margin and delay in this document is a plan figure, derived from the specification's figures and the kit's views, and the run records replace each one as it is measured.
+Sizes, margins and delays in this section are plan figures, derived from the specification's figures and the kit's views, unless a run is named. The run records replace each one as it is measured.
 
 Cell and macro area
 ~~~~~~~~~~~~~~~~~~~
@@ -175,6 +175,37 @@ Die outline
 The die is 3 + 104 + 22 = 129 um high (port buffer strip, slice, north band) and 10 + 4 x 124 + 3 x 10 + 44 = 580 um wide (west end, slices, channels, east end), an aspect of 4.5:1 and an area of 74,820 um². With the widened slice and the band set from global routing (below) the die is 603.072 x 144.72 um, an aspect of 4.2:1 and an area of 87,277 um², with the same 10 um channels, a 44 um east end and a 33.3 um band. The east end's 44 um holds the two accumulators side by side (33.4 um) and a 10 um column for the rebuild datapath and the ``rb_*`` stage.
 
 At the first cut the top's core less slices and macros was 74,820 - 51,584 - 2,809 = 20,427 um², a utilization of about 14% (final) and 13% (base). With the present outline it is 86,315 - 55,987 - 2,809 = 27,519 um², which the top's 3,092 um² of placed cells (run p2) fill to 11%. The outline of the top is set by the slices and the band's wires, not by its cells. The 55% figure is therefore the sizing target of the slices and an upper bound at the top, where the local density of the crossbar region is what the floorplan check watches.
+
+RTL freeze and outline goal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base revision's RTL is frozen at commit 835c437. After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Run r2 called for no RTL change: its misses lie in the clock trees, the pin access and the routing.
+
+The standard-cell area below is measured by the project's floorplan check on the globally routed databases of run r2 (scan, clock trees, hold buffers and taps, without fill), and the final revision's cells are taken as 8% more throughout.
+
+.. list-table:: Measured area and the outline at 55% (run r2)
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Standard cells, base
+     - 26,173
+     - 27,330
+   * - Cell area, base (um²)
+     - 3,777
+     - 3,680
+   * - Cell area, final (um²)
+     - 4,079
+     - 3,974
+   * - Core less macros and slices (um²)
+     - 7,421
+     - 27,519
+   * - Utilization, base and final
+     - 50.9% and 55.0%
+     - 13.4% and 14.4%
+
+A slice at 55% with the final revision's cells needs 4,079 / 0.55 = 7,417 um² of core less macros, a core of 7,417 + 6,066.9 = 13,484 um², which at the core height of 105.84 um is 127.40 um wide. With the 1.08 um core margins and the 0.432 um outline grid that is the present slice of 129.6 x 108 um, so the outline goal is the present one: slices of 129.6 x 108 um and a die of 603.072 x 144.72 um (87,277 um²), with the channels, ends and band above. The slice has no margin beyond the final revision's 8%, and its routing at this density has not closed yet (run r2).
 
 Channels
 ~~~~~~~~
@@ -357,7 +388,7 @@ Clocks
 Power
 -----
 
-A slice builds its grid on M1 to M6, with followpin rails on M1 and M2, straps on M5 and M6, and its supply pins on M6 across the whole slice. The top routes signals to M7 and builds its mesh on M8 and M9, joined to every slice's M6 pins and to its own rails through M7 straps. In the band the top's straps below M7 are kept sparse, because M4 and M6 there carry the band's wires. Supplies are fed at the bumps, and are given to sign-off as source points on the M9 straps under each bump. Until the chip team gives bump positions, a regular bump grid of 50 um pitch is assumed.
+A slice builds its grid on M1 to M6, with followpin rails on M1 and M2, straps on M5 and M6, and its supply pins on M6 across the whole slice. The M5 straps end at the core, so that the wires from the pins in the core margin keep their spacing, and the M6 straps run to the edge as the supply pins. The top routes signals to M7 and builds its mesh on M8 and M9, joined to every slice's M6 pins and to its own rails through M7 straps. In the band the top's straps below M7 are kept sparse, because M4 and M6 there carry the band's wires. Supplies are fed at the bumps, and are given to sign-off as source points on the M9 straps under each bump. Until the chip team gives bump positions, a regular bump grid of 50 um pitch is assumed.
 
 The specification's static IR drop limit of 3% of the rail is shared out between the levels, because their drops add. At the typical corner's 0.7 V that is 21 mV in all.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, newest last. Slack is the worst setup slack at SS (0.63 V, 100 C) with the specification's uncertainty and 5% derates, read by OpenSTA with placement parasitics and ideal clocks; TNS in ns; hold at FF with ideal clocks. Utilization is standard-cell area over core less macros. Overflow is global-route overflow. Overflow is the count of overflowed gcells that global routing left. A DRC count appears only for a run that reached detailed routing.
+Every run that decided something, newest last. Slack is the worst setup slack at SS (0.63 V, 100 C) with the specification's uncertainty and 5% derates, read by OpenSTA at the stage named. Placement rows use placement parasitics and ideal clocks, later rows propagated clocks and the stage's own parasitics. TNS is in ns, and hold is the worst hold slack at FF. Utilization is standard-cell area over core less macros. Overflow is the count of overflowed gcells that global routing left. A DRC count appears only for a run that reached detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +83,25 @@ Every run that decided something, newest last. Slack is the worst setup slack at
      - 14,543 after the first iteration, then DRT-0206
      - 27,286
      - 12.7%
+   * - r2
+     - 835c437 RTL, flow 0277140 to 12605c9
+     - ``umber_slice``
+     - detailed route, stopped by the session's end
+     - -38.5 at global route
+     - -0.29 at global route
+     - -83.5 at global route
+     - 0
+     - 204 after 6 iterations
+     - 26,177
+     - 50.9%
+   * - r2
+     - 835c437 RTL, flow 0277140 to 12605c9
+     - ``umber_rrs``
+     - detailed route, stopped by the session's end
+     - -119.3 at global route (``scan_en`` free)
+     - -7.37 at global route
+     - -13.1 at global route
+     - 0 (1 before the M4 adjustment)
+     - 340 after 22 iterations
+     - 27,347
+     - 13.4%

@@ -2,52 +2,54 @@
 
 Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16-channel enterprise SSD controller, in ASAP7 at 850 MHz. Four identical hardened slices (`umber_slice`) each stage the read data of four NAND channels and escalate a codeword that fails to decode from hard decode through shifted-threshold rereads and a multi-sense soft read to die-parity rebuild. The top (`umber_rrs`) holds the dispatch arbiter, a tag-matched crossbar to six external LDPC decoders, status return, the rebuild XOR engine and the AHB-Lite configuration port. The design has 26 SRAMs.
 
-![Placed top level of run r1: four slices along the south edge, the crossbar band at the north, the accumulators at the east end](runs/images/umber_rrs-r1-place.png)
+![Placed top level of run r2: four slices along the south edge with a free strip above each, the crossbar band at the north, the accumulators at the east end](runs/images/umber_rrs-r2-place.png)
 
 ## Status
 
-The base revision is **not signed off**, and its RTL is not frozen. The RTL is complete at full size and passes the testbench, coverage and the mutant check. Run r1 took both levels on the current RTL through placement, clock trees and global routing; neither finished detailed routing. `runs/r1-clock-trees-and-routing.rst` records it. The final revision is not started. Every check that does not pass yet is listed, with its reason, in `signoff/pending`.
+The base revision is **not signed off**. Its RTL is frozen at commit 835c437 (specification, RTL freeze and outline goal), and it passes the testbench, coverage and the mutant check. Run r2 (`runs/r2-first-detailed-routes.rst`) is the first pass of both levels into detailed routing. Both levels routed globally with no overflow, and their detailed routes were still converging when the session that ran them ended, so neither level has a GDS, a final netlist or a whole `signoff run` yet. The flow's own checks of the globally routed levels (scan shift, clock report, grant and link paths) ran. The final revision is not started. Every check that does not pass yet is listed, with its reason, in `signoff/pending`.
 
-Figures below come from the RTL of commit 835c437 with the testbench of commit 23540eb, and the flow of commit 789832b, in the runs named in the last column (records in `runs/`).
+Figures below come from the RTL of commit 835c437 with the testbench of commit 23540eb and the flow of commits 0277140 to 12605c9, in the runs named in the last column (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slice | 850 MHz (1.176 ns) at SS, uncertainty 35 ps | worst setup -78.4 ps, TNS -0.85 ns, at a staging bank's write data after global routing (propagated clocks, placement parasitics) | r1 |
-| Core clock, top | as above | worst setup -27.8 ps, TNS -0.78 ns, on a decoder port path after global routing (slices by views of their built tree) | r1 |
-| Hold at FF | no violation | slice -29.1 ps, top -85.4 ps after global routing; after the trees 4,777 and 5,569 hold buffers | r1 |
-| Clock balance across levels | slices' registers with the top's | mean arrival at SS: slice registers 712.1 ps, top registers 713.3 ps; slice 0's pin 55 ps after the other three | r1 |
+| Core clock, slice | 850 MHz (1.176 ns) at SS, uncertainty 35 ps | worst setup -38.5 ps, TNS -0.29 ns after global routing (propagated clocks, global-route parasitics) | r2 |
+| Core clock, top | as above | worst setup -119.3 ps, TNS -7.37 ns after global routing in flow mode, on `scan_en` paths that functional sign-off holds at 0; not yet judged with extracted parasitics | r2 |
+| Hold at FF | no violation | slice -83.5 ps, top -13.1 ps after global routing; 2,746 and 4,306 hold buffers after the trees (4,777 and 5,569 in run r1) | r2 |
+| Clock balance across levels | slices' registers with the top's | mean arrival at SS after the tree: slice registers 803.1 ps, top registers 802.7 ps (placement parasitics, M5 clock wires); slice pins within 30 ps of each other | r2 |
+| Port registers near the mean (design review finding 10) | within 5% of the period at every corner | not met: the top's registers spread from 836.7 to 1,041.4 ps at SS after global routing (platform wire estimate) | r2 |
 | Fabric clock | 400 MHz, asynchronous | crossing bounded by set_max_delay 1.176 ns; early run passes | CI |
 | Modes | func and shift | both in each SDC; early runs pass sdc, constrained, exceptions | CI |
-| Cells per slice | about 22,000 | 22,207 at synthesis; 28,150 after the tree and hold repair | r1 |
-| Cells at the top | about 17,000 | 18,338 at synthesis; 27,286 after the tree and hold repair | r1 |
+| Cells per slice | about 22,000 | 22,207 at synthesis; 26,177 after the tree and hold repair | r2 |
+| Cells at the top | about 17,000 | 18,338 at synthesis; 27,347 after the tree and hold repair | r2 |
 | SRAMs | 26 | 26 (six a slice, two accumulators) | p2 |
-| Die outline | strip of about 4.5:1 | 603.072 x 144.72 um (4.2:1), band height set by global routing | r1 |
-| Utilization per partition | 55% final, about 51% base | slice 51.9% after the tree and repair; top 12.7%, set by the slices and the band | r1 |
+| Die outline | strip of about 4.5:1 | 603.072 x 144.72 um (4.2:1), which 55% with the final revision's cells gives on the outline grid | r2 |
+| Utilization per partition | 55% final, about 51% base | slice 50.9% base, 55.0% final (estimate, base cells plus 8%); top 13.4% | r2 |
 | Channels between slices | at most 12 um | 10 um | p2 |
-| SLVT share | at most 25% of cells | slice 9.8%, top 8.2% | r1 |
-| Routing layers | slice M1 to M6, top M7, power M8 and M9 | as set in the flow; checked on both placed levels | p2 |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | not run | open |
+| SLVT share | at most 25% of cells | slice 10.5%, top 8.2% | r2 |
+| Routing layers | slice M1 to M6, top M7, power M8 and M9 | as set in the flow | r2 |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | not run | r2 |
 | Soft codeword at a decoder port | 432 cycles | 432 | bench workload |
 | Grant to first beat | at most 6 cycles | the RTL assertion holds in every bench run; port turnaround 6 cycles (bound 8 at the ports) | bench |
 | Protocol models | pass | tag lifecycle 1,337,420 states, pipeline 420,049 states, no error | make model |
 | Testbench, coverage, mutants | pass | 12 of 12 runs; lines 99.7%, branches 99.6%; mutants 26 of 30 and 16 of 20 | CI |
-| Four-state reset simulation | no control output unknown after reset | pass, 223 cycles | make reset-sim |
-| Scan shift, every chain | no wrong bit | slice 8 chains of 521 or 522, top 8 core chains of 2,512 to 2,517 and the hclk chain of 93, on the databases after the trees and hold repair | r1 |
+| Four-state reset simulation | no control output unknown after reset | pass, 223 cycles | make reset-sim, r2 |
+| Scan shift, every chain | no wrong bit | pass: slice 8 chains of 521 or 522, top 8 core chains of 2,512 to 2,517 and the hclk chain of 93, on the globally routed databases | r2 |
 
 ## Open items and known weaknesses
 
-- No level has finished detailed routing or had a whole `signoff run` (see `runs/r1-clock-trees-and-routing.rst`), so IR drop, DRC, LVS and extracted timing are unmeasured, and `make signoff` and `make flat-timing` have not run to their end. The slice's first detailed-route iteration left 25,326 violations, mostly on M2 and M3 around the bank column, and the top's router stopped after its first iteration with an internal connectivity error (DRT-0206) on one configuration net. RTL freeze is not declared, and the base-to-final comparison does not exist.
-- The slice's placer puts ingest registers into the column between staging banks 0 and 1, where global routing overflows on M3 and M5. Run r1 routes through it with a 15% layer adjustment and congestion allowed; the next placement must keep the column for the banks' own datapath.
-- Both levels need many hold buffers (4,777 in the slice, 5,569 at the top), mostly on scan shift paths between gated and free branches of the tree, where the clock gates sit about 200 ps ahead of the registers.
-- Slice 0's clock arm arrives about 55 ps after the other three, and the top's own registers spread around their mean: a crossbar port register is clocked 140 ps before the mean at SS, outside the sign-off window for port registers (design review finding 10 not met yet).
-- SRAM clock pins hang on a register leaf up to 60 um away, so their clock delay has a large wire share: a staging bank is clocked 27 ps before its source register at SS, and its write data took 16 hold buffers and then missed setup by 78 ps. The flow now puts a buffer beside each SRAM clock pin, which on the placed slice clocked that bank 45 ps later at SS and improved the worst SRAM hold before repair from -131.7 to -100.4 ps; it has not been through repair and routing yet.
-- The top was routed with slice views written from the slice's clock-tree stage, not its routed database.
+- Neither level finished detailed routing: the slice had 204 violations after 6 iterations, 193 of them in one spot of the column between staging banks 0 and 1, and the top 340 after 22, when the session ended. Both had stopped improving. IR drop, DRC, LVS, extracted timing, flat timing and every other check of a routed level are unmeasured, and `make flat-timing` has not run on real data.
+- Slice 3's `cfg_rdata[18]` pin stops the top's detailed router with DRT-0206 whatever the straps beside it. The top leaves that net unrouted (`flow/umber_rrs/global_route.tcl`), so the top's layout has one open until the slice's pins reach past its abstract's blockage.
+- The top's registers spread over about 200 ps at SS, so its port registers are not all near their mean and design review finding 10 is not met. In the slice, the tree builder gave one ingest lane gate a subtree with a net of 48 fF and a 252 ps slew at FF, the slice's worst hold path after global routing.
+- Hold repair still needs about 2,700 buffers in the slice and 4,300 at the top, and it runs before global routing, so hold misses that the routed wires add are repaired by nobody yet. An ECO stage on the routed database is the next step.
+- The top's tree was built and balanced with the slice's views from its clock-tree stage, not from its routed database.
+- The top's flow-mode timing times `scan_en` at the functional period (so that hold repair sees the shift paths), and its worst setup paths start there. Sign-off holds `scan_en` at 0 in `func`.
+- `make signoff` has not run from a clean checkout as one command. Run r2 ran its steps one by one.
 - With every lane holding a credit, a slice makes its multi-sense reads one at a time (interface document, Where requests meet). This bears on the final revision's tail latency.
 - The channel models return planes in completion order. The bench also requires due rereads and multi-sense reads of a slice in cyclic entry order, multi-sense and member reads issued under steady host reads, and the first transfer after a fabric reset answered with its own data. A fabric reset shorter than the minimum low time of `hresetn` in the interface document lets that transfer reach the AHB unit before its reset does, so the bench pulses `hresetn` only from that minimum up.
 - A fabric reset that begins while a transfer taken after an earlier one is still held does not drop that transfer. It is performed after the reset, and a held write then takes whatever write data the master drives at that time. The interface document states this, and the bench checks only the read case.
 - The mutant check passes with no margin over all modules (26 of 30). Survivor 105 cannot be reached from the ports, and survivors 3, 7, 17, 28, 96, 97 and 107 still lack a test.
 - The Murphi models do not check that a multi-sense read cannot starve behind member reads; the sequencer document argues it. The models leave out the command order and the new recovery-read priority.
-- The scan shift simulation and the four-state reset simulation are not part of CI. Flat timing across the levels (`make flat-timing`) has not run, because no level had its final netlist and parasitics when this was written.
+- The scan shift simulation and the four-state reset simulation are not part of CI.
 - The locked sign-off limits plan 44,000 cells a slice and 34,000 at the top, twice the specification's estimates. The size check passes at either figure.
 
 ## Tools

@@ -179,7 +179,7 @@ The last is a stopgap that lets the rest of the top be routed and judged. The fi
 Detailed route
 --------------
 
-Both levels' detailed routes ran past the end of the session and were stopped by it, so run r2 has no routed database, GDS, final netlist or SPEF at either level. The slice's first detailed route (the same placement and tree) was stopped after its second iteration for the pin change above. With the longer pins the slice's route stayed at about 140 violations from the fifth iteration on, all between pins and the slice's own M5 straps, which ran to its edge. The slice's M5 straps now end at the core. Its grid on the globally routed database was rebuilt from the changed ``pdn.tcl`` (``pdngen -ripup`` and ``pdngen``, with the same 109 PDN-0110 notes as at the floorplan), and the detailed route restarted from there. Violations after each iteration:
+Both levels' detailed routes were stopped before they finished, so run r2 has no routed database, GDS, final netlist or SPEF at either level. The slice's first detailed route (the same placement and tree) was stopped after its second iteration for the pin change above. With the longer pins the slice's route stayed at about 140 violations from the fifth iteration on, all between pins and the slice's own M5 straps, which ran to its edge. The slice's M5 straps now end at the core. Its grid on the globally routed database was rebuilt from the changed ``pdn.tcl`` (``pdngen -ripup`` and ``pdngen``, with the same 109 PDN-0110 notes as at the floorplan), and the detailed route restarted from there. Violations after each iteration:
 
 .. list-table::
    :header-rows: 1

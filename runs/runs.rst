@@ -86,7 +86,7 @@ Every run that decided something, newest last. Slack is the worst setup slack at
    * - r2
      - 835c437 RTL, flow 0277140 to 12605c9
      - ``umber_slice``
-     - detailed route, stopped by the session's end
+     - detailed route, stopped before it finished
      - -38.5 at global route
      - -0.29 at global route
      - -83.5 at global route
@@ -97,7 +97,7 @@ Every run that decided something, newest last. Slack is the worst setup slack at
    * - r2
      - 835c437 RTL, flow 0277140 to 12605c9
      - ``umber_rrs``
-     - detailed route, stopped by the session's end
+     - detailed route, stopped before it finished
      - -119.3 at global route (``scan_en`` free)
      - -7.37 at global route
      - -13.1 at global route

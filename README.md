@@ -6,7 +6,7 @@ Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16
 
 ## Status
 
-The base revision is **not signed off**. Its RTL is frozen at commit 835c437 (specification, RTL freeze and outline goal), and it passes the testbench, coverage and the mutant check. Run r2 (`runs/r2-first-detailed-routes.rst`) is the first pass of both levels into detailed routing. Both levels routed globally with no overflow, and their detailed routes were still converging when the session that ran them ended, so neither level has a GDS, a final netlist or a whole `signoff run` yet. The flow's own checks of the globally routed levels (scan shift, clock report, grant and link paths) ran. The final revision is not started. Every check that does not pass yet is listed, with its reason, in `signoff/pending`.
+The base revision is **not signed off**. Its RTL is frozen at commit 835c437 (specification, RTL freeze and outline goal), and it passes the testbench, coverage and the mutant check. Run r2 (`runs/r2-first-detailed-routes.rst`) is the first pass of both levels into detailed routing. Both levels routed globally with no overflow, and their detailed routes were stopped before they finished, so neither level has a GDS, a final netlist or a whole `signoff run` yet. The flow's own checks of the globally routed levels (scan shift, clock report, grant and link paths) ran. The final revision is not started. Every check that does not pass yet is listed, with its reason, in `signoff/pending`.
 
 Figures below come from the RTL of commit 835c437 with the testbench of commit 23540eb and the flow of commits 0277140 to 12605c9, in the runs named in the last column (records in `runs/`).
 
@@ -37,7 +37,7 @@ Figures below come from the RTL of commit 835c437 with the testbench of commit 2
 
 ## Open items and known weaknesses
 
-- Neither level finished detailed routing: the slice had 204 violations after 6 iterations, 193 of them in one spot of the column between staging banks 0 and 1, and the top 340 after 22, when the session ended. Both had stopped improving. IR drop, DRC, LVS, extracted timing, flat timing and every other check of a routed level are unmeasured, and `make flat-timing` has not run on real data.
+- Neither level finished detailed routing: the slice had 204 violations after 6 iterations, 193 of them in one spot of the column between staging banks 0 and 1, and the top 340 after 22, when they were stopped. Both had stopped improving. IR drop, DRC, LVS, extracted timing, flat timing and every other check of a routed level are unmeasured, and `make flat-timing` has not run on real data.
 - Slice 3's `cfg_rdata[18]` pin stops the top's detailed router with DRT-0206 whatever the straps beside it. The top leaves that net unrouted (`flow/umber_rrs/global_route.tcl`), so the top's layout has one open until the slice's pins reach past its abstract's blockage.
 - The top's registers spread over about 200 ps at SS, so its port registers are not all near their mean and design review finding 10 is not met. In the slice, the tree builder gave one ingest lane gate a subtree with a net of 48 fF and a 252 ps slew at FF, the slice's worst hold path after global routing.
 - Hold repair still needs about 2,700 buffers in the slice and 4,300 at the top, and it runs before global routing, so hold misses that the routed wires add are repaired by nobody yet. An ECO stage on the routed database is the next step.

@@ -9,9 +9,9 @@ Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16
 | Level and revision | Sign-off | Run |
 | --- | --- | --- |
 | `umber_slice-base` | **SIGNOFF PASS** (whole run on a clean-checkout build of commit af826f8) | r6 |
-| `umber_rrs-base` | not signed off; in run r6 it repeated run r5 through global routing with the signed-off slice's views (-9.0 ps setup, +5.1 ps hold, no overflow), and was placed again after a fix of its scan enable tree's names; the latest whole run is r3's (SIGNOFF OPEN) | r3, r6 |
+| `umber_rrs-base` | not signed off; in run r7 it was routed with the signed-off slice's views (+0.2 ps setup and +5.0 ps hold at global route, no overflow, 2 spacing violations against the M3 ring round the slices after detailed routing), and its first ECO round routed clean; the latest whole sign-off run is r3's (SIGNOFF OPEN) | r3, r7 |
 | `umber_slice-final` | **SIGNOFF PASS** (whole run on a clean-checkout build of commit af826f8) | r6 |
-| `umber_rrs-final` | not signed off; in run r6 it was placed with the base's pins and routed globally (+1.2 ps setup, +5.0 ps hold, no overflow), then stopped for the same fix | r6 |
+| `umber_rrs-final` | not signed off; in run r7 it was routed with the base's pins (+0.2 ps setup and +5.1 ps hold at global route, no overflow, 2 spacing violations against the M3 ring after detailed routing), and its ECO stage was running | r7 |
 
 Neither revision is **signed off** as a whole, because neither top is. Run r6 (`runs/r6-clean-rebuild.rst`) built both revisions from an empty build folder on a new machine, from a fresh clone of commit af826f8. Both slices repeated run r5 stage for stage and passed their whole sign-off runs, together with the floorplan check, the scan shift simulation of the repaired slice and the four-state reset simulation. The base top took 1,938 hold buffers at the tree and 41 at global route, as in r5. r5's detailed route of the same database ended at one spacing violation against the M3 ring round slice 2, which the ECO stage now routes again (commit af826f8). The final top, placed with the base top's pins, took 2,105 and 103 hold buffers. A partial sign-off run on the base top then found that the top's netlist could not be read (the scan enable tree's buffers and nets shared names), and both tops were started again from their floorplans with that fixed.
 
@@ -51,12 +51,12 @@ Figures below name their run (records in `runs/`). The slices' sign-off figures 
 
 ## Open items and known weaknesses
 
-- The top has no sign-off run of the present sources. Every top netlist written since run r4 gave the scan enable tree's buffers and their nets the same names, which Yosys refuses, so every sign-off check that reads the top's netlist through Yosys would have stopped on it; the tree names them apart since commit 5827c6e. In run r6 both tops were stopped in detailed routing for that change and started again from their floorplans. At this commit the base top was in its clock tree step and the final top in placement. The top's ECO stage, sign-off run, flat timing, clock reports and scan simulation have not run, and design review findings 1 and 10 have not been rerun on it.
+- The top has no sign-off run of the present sources. Every top netlist written from run r4 to r6 gave the scan enable tree's buffers and their nets the same names, which Yosys refuses; the tree names them apart since commit 5827c6e. Run r7 (`runs/r7-top-routes.rst`) routed both tops of that flow in r6's build folder. At this commit the base top was in its second ECO round and the final top in its first. The top's sign-off run, flat timing, clock reports and scan simulation have not run, and design review findings 1 and 10 have not been rerun on it.
 - The base slice's slack at sign-off is thin (+1.5 ps setup, +2.8 ps hold). Flat timing across both levels has read hold inside a block a few ps worse than the block alone, so the top's flat timing may show hold misses inside the slices.
 - The ECO stage's detailed route stops with DRT-1231 on a scan enable pin of an untouched flip-flop in the second round of both slices, although the pin had its access point. The stage then repeats the repair session with that pin's net taken up before its only route (commit 9501a9e), which routed both slices clean in run r6. The cause inside the router is not known.
 - Mutants 22 (`word_sop`) and 25 (`member_pointer`) of the slice's draw survive in both revisions. The specification gives no outcome at the pins that would tell 22 apart, and 25 changes nothing seen at the pins.
 - The slice's input-port paths meet hold through hold buffers that the flow and the ECO stage add. A step that clocks the input registers from earlier taps was tried on a clock-tree database and gained little (16 of 191 registers moved), and is not in the flow.
-- The ECO stage (`make slice-eco`, `make top-eco`) took 98 minutes for both rounds of r6's base slice at 8 threads, next to the final slice's. It has not run on the top.
+- The ECO stage (`make slice-eco`, `make top-eco`) took 98 minutes for both rounds of r6's base slice at 8 threads, next to the final slice's. Its first round on the base top (run r7) took about 1 h 50 min, of which the detailed route of 1,297 nets took most.
 - The final revision's slice synthesizes to 2,975 um2 of standard cells, over the plan's gate of 2,926 (96 entries), whose next step would be ages written only at their group's visit. Routed and repaired with the base's pins it measures 53.0% by the floorplan check, under 55%, so the step is held back. The bench of the final revision passes 12 of 12 runs with lines at 99.7% and branches at 99.5%; mutants 28 and 109 in the ageing logic survive. `make VARIANT=final` builds it in `build/final` and copies the base's pins, so the base must be placed first.
 - The final revision's RTL is in the same files as the base's, behind `ifdef`s; both base netlists synthesize byte-identical to their parents with source attributes stripped. The flow still compares dates, so a build made before that change is redone unless its stage files are touched in order.
 - The top's scan enable is timed in the flow's own mode at the functional period (-92.9 ps to slice 3's pin in r4's trial); sign-off holds it at 0 in `func`.
@@ -66,7 +66,7 @@ Figures below name their run (records in `runs/`). The slices' sign-off figures 
 - The Murphi models do not check that a multi-sense read cannot starve behind member reads; the sequencer document argues it.
 - The scan shift simulation and the four-state reset simulation are not part of CI, and CI's floorplan check runs on the slice only.
 - The locked sign-off limits plan 44,000 cells a slice and 34,000 at the top, twice the specification's estimates. The size check passes at either figure.
-- `make signoff` from a clean checkout has not run to its end. In run r6 the base slice took about 3 hours to reach its signed-off views, and the top's first two detailed-route iterations took 70 minutes. A stopped run goes on from its build folder with the stages that had ended.
+- `make signoff` from a clean checkout has not run to its end. In run r6 the base slice took about 3 hours to reach its signed-off views, and the base top's detailed route took 3 h 10 min in run r7. A stopped run goes on from its build folder with the stages that had ended.
 
 ## Tools
 

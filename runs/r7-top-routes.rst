@@ -60,3 +60,21 @@ The first ECO round read the base top's routed database with its own extraction 
 The final top's first round changed more (2,695 nets to route).
 
 The base top's first round routed clean in nine iterations (5,345, 442, 325, 21, 8, 8, 2, 2, 0), the nets of both ring violations among those taken up (one of the two was also a repaired net). The round took 1 h 51 min from its copy of the routed database to its written 6_final, most of it in that route. The second round then began on the first round's 6_final.
+
+The second round read the first round's database at -162.3 ps setup on ``u_slice3/dsp_ready`` (design review finding 1's path into slice 3) and -10.3 ps hold, which its repair took to +5.2 ps and +5.0 ps by resizing 9 cells, one buffer and 38 hold buffers (233 nets to route). So the first round's route had moved that net by about 170 ps, and only the next round's extraction showed it.
+
+A sign-off run on the first round's database, outside the project's configurations (the committed top configuration with its database path moved to that round's folder), had passed placement, size, design, structure, grid and equiv when the run stopped:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 76 s
+   PASS  size         2 of 2 items passed, 84 s
+   PASS  design       14 of 14 items passed, 88 s
+   PASS  structure    7 of 7 items passed, 108 s
+   PASS  grid         7 of 7 items passed, 146 s
+   PASS  equiv        6 of 6 items passed, 252 s
+
+What was not run
+----------------
+
+The run stopped at the session's landing, with the base top's second ECO round in its detailed route, the final top's first ECO round in its detailed route and the sign-off run above in its other checks. A sign-off check of the routing alone on the base top's routed database before the ECO stage (to see whether sign-off's fresh router check reports the two ring violations) had not finished either. No top sign-off run, flat timing, top clock report, top scan shift simulation, revision comparison of the tops, top hand-off views or design review findings 1 and 10 were completed. The slices' revision comparison passed (760 pins, 6 macros), ``make compare-revisions-bad`` failed as it must on its moved pin, and ``make handoff-slice`` wrote every view of both revisions' slices.

@@ -51,7 +51,7 @@ Figures below name their run (records in `runs/`). The slices' sign-off figures 
 
 ## Open items and known weaknesses
 
-- The top has no sign-off run of the present sources. Every top netlist written from run r4 to r6 gave the scan enable tree's buffers and their nets the same names, which Yosys refuses; the tree names them apart since commit 5827c6e. Run r7 (`runs/r7-top-routes.rst`) routed both tops of that flow in r6's build folder. At this commit the base top was in its second ECO round and the final top in its first. The top's sign-off run, flat timing, clock reports and scan simulation have not run, and design review findings 1 and 10 have not been rerun on it.
+- The top has no sign-off run of the present sources. Every top netlist written from run r4 to r6 gave the scan enable tree's buffers and their nets the same names, which Yosys refuses; the tree names them apart since commit 5827c6e. Run r7 (`runs/r7-top-routes.rst`) routed both tops of that flow in r6's build folder. The run stopped with the base top in its second ECO round and the final top in its first, and the top's sign-off run, flat timing, clock reports and scan simulation have not run, and design review findings 1 and 10 have not been rerun on it.
 - The base slice's slack at sign-off is thin (+1.5 ps setup, +2.8 ps hold). Flat timing across both levels has read hold inside a block a few ps worse than the block alone, so the top's flat timing may show hold misses inside the slices.
 - The ECO stage's detailed route stops with DRT-1231 on a scan enable pin of an untouched flip-flop in the second round of both slices, although the pin had its access point. The stage then repeats the repair session with that pin's net taken up before its only route (commit 9501a9e), which routed both slices clean in run r6. The cause inside the router is not known.
 - Mutants 22 (`word_sop`) and 25 (`member_pointer`) of the slice's draw survive in both revisions. The specification gives no outcome at the pins that would tell 22 apart, and 25 changes nothing seen at the pins.

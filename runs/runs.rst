@@ -226,3 +226,25 @@ Every run that decided something, newest last. Slack is the worst setup slack at
      - 0 after 9 iterations, 0 after each ECO round
      - 26,576 standard cells
      - 53.0%
+   * - r7
+     - 5827c6e flow, r6's build folder
+     - ``umber_rrs``
+     - detailed route (2 ring violations), first ECO round routed clean, second round stopped in its route
+     - +0.2 at global route; -50.5 and -162.3 read by the ECO rounds' own extraction before repair
+     - 0 at global route
+     - +5.0 at global route
+     - 0
+     - 2 after 25 iterations, 0 after the first ECO round
+     - 2,570 and 52 hold buffers at tree and global route
+     - not measured
+   * - r7
+     - 5827c6e flow (final revision), r6's build folder
+     - ``umber_rrs``
+     - detailed route (2 ring violations), first ECO round stopped in its route
+     - +0.2 at global route
+     - 0 at global route
+     - +5.1 at global route
+     - 0
+     - 2 after 25 iterations
+     - 2,104 and 87 hold buffers at tree and global route
+     - not measured

@@ -277,8 +277,10 @@ slice-eco: slice-route
 # repairs only hold and slew before its route (a setup margin of minus one
 # period), and setup after it by threshold voltage. Its slew repair upsizes
 # the drivers of pins over the limit by the extraction, which the estimate
-# read at half their slew.
-top_eco_sources = $(call eco_sources,$(top_results)) flow/scripts/eco_vt.tcl
+# read at half their slew, and buffers the wires that stay over. The top's
+# constraints are among its sources, since they set the slew limit at the
+# slices' pins.
+top_eco_sources = $(call eco_sources,$(top_results)) flow/scripts/eco_vt.tcl $(TOP_SDC)
 top-eco: top-route
 	$(call on_content_change,$(BUILD)/umber_rrs_eco.digest,$(top_eco_sources),umber_rrs: routed database,\
 	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco1,$(top_results)/5_route) && \

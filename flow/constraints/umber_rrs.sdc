@@ -30,6 +30,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# The cells' own limit, set for the whole design so that it holds at the
+# slices' pins too, since their views carry none: run r8's top had 169 slice
+# inputs over it, up to 1.6 ns at SS, and neither the repair nor sign-off saw them
+set_max_transition 320 [current_design]
 
 # test pins
 if {$shift} {

@@ -206,20 +206,104 @@ report_tns -min
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Where ECO_SLEW_RESIZE is 1, the driver of a pin over the slew limit by the
-# extraction takes the largest size of its family and threshold voltage up to
-# four times its area. On the top of run r8 the placement estimate read half
-# the extracted slew on such long nets, so repair_design left them.
-if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
-  tee -quiet -variable slew_report {report_check_types -max_slew -violators}
-  set drivers [dict create]
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $slew_report] {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} {
+# Where ECO_SLEW_RESIZE is 1, every input pin whose slew by the extraction is
+# within a tenth of the limit counts as over it, since the route that follows
+# moves wires. The driver of such a pin takes the largest size of its family
+# and threshold voltage up to four times its area. On the top of run r8 the
+# placement estimate read half the extracted slew on such long nets, so
+# repair_design left them. The limit is read from the constraints, which set it
+# for the whole design and so for the slices' pins, whose views carry none.
+proc slew_over_pins {threshold} {
+  global slew_nets slew_ports
+  set over [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $threshold} {
       continue
     }
-    if {[get_property $pin direction] ne "output"} {
-      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict lappend over [$db_net getName] $pin
+    dict set slew_nets [$db_net getName] $net
+  }
+  # an output port, whose net is found through its driver
+  foreach port [get_ports -filter "direction == output"] {
+    set slew [get_property $port slew_max]
+    if {$slew eq "" || $slew <= $threshold} {
+      continue
+    }
+    set driver {}
+    foreach fanin [get_fanin -to $port -levels 1 -flat] {
+      if {[get_property $fanin direction] eq "output" && [get_full_name $fanin] ne [get_full_name $port]} {
+        lappend driver $fanin
+      }
+    }
+    if {[llength $driver] != 1} {
+      error "eco: output port [get_full_name $port] has no single driver"
+    }
+    set net [get_nets -of_objects $driver]
+    set db_net [sta::sta_to_db_net $net]
+    dict lappend over [$db_net getName] $port
+    dict set slew_nets [$db_net getName] $net
+    dict set slew_ports [get_full_name $port] 1
+  }
+  return $over
+}
+
+# location of a cell's pin or of a port in database units, and the block that it belongs
+# to, or top
+proc load_place {load {is_port 0}} {
+  set block [ord::get_db_block]
+  if {$is_port} {
+    set box [[$block findBTerm [get_full_name $load]] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] top]
+  }
+  set term [sta::sta_to_db_pin $load]
+  lassign [$term getAvgXY] ok x y
+  set group top
+  if {[[[$term getInst] getMaster] isBlock]} {
+    set group [[$term getInst] getName]
+  }
+  return [list $x $y $group]
+}
+
+# the one output pin or input port that drives a net, as {pin name} or
+# {port name}, or nothing
+proc net_driver {net_name} {
+  global slew_nets
+  set net [dict get $slew_nets $net_name]
+  set pins [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $pins] == 1 && [llength $ports] == 0} {
+    return [list pin $pins]
+  }
+  if {[llength $pins] == 0 && [llength $ports] == 1} {
+    return [list port $ports]
+  }
+  return {}
+}
+
+set slew_nets [dict create]
+set slew_ports [dict create]
+if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
+  tee -quiet -variable slew_report {report_check_types -max_slew}
+  if {![regexp -line {^\S+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \((VIOLATED|MET)\)} $slew_report match slew_limit]} {
+    error "eco: no slew limit in the report of report_check_types -max_slew"
+  }
+  set slew_threshold [expr {0.9 * $slew_limit}]
+  set over_nets [slew_over_pins $slew_threshold]
+  puts "eco: slew limit $slew_limit ps, [dict size $over_nets] nets with pins over $slew_threshold ps by the extraction"
+  set drivers [dict create]
+  dict for {net_name pins} $over_nets {
+    lassign [net_driver $net_name] kind pin
+    if {$kind ne "pin"} {
+      continue
     }
     set cell [get_cells -quiet -of_objects $pin]
     if {[llength $cell] == 1 && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
@@ -263,8 +347,100 @@ if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-  tee -quiet -variable slew_report {report_check_types -max_slew -violators}
-  puts "eco: $slew_resized drivers resized for slew, [regexp -all -line {\(VIOLATED\)} $slew_report] pins over the limit with their extracted wires"
+  set over_nets [slew_over_pins $slew_threshold]
+  puts "eco: $slew_resized drivers resized for slew, [dict size $over_nets] nets still with pins over $slew_threshold ps with their extracted wires"
+
+  # A pin that stays over is on a wire too long for any driver. Its net's pins
+  # over the limit are grouped by the slice or memory that they belong to, the
+  # others making one group, and each group gets a chain of buffers on the
+  # straight line from the driver to the group's centre, at equal steps.
+  # Since a wire's own slew grows with the square of its length, a group whose
+  # worst pin reads S takes ceil(sqrt(S / (0.7 limit))) steps, at least two.
+  # A buffer that would stand over a slice or a memory moves to just above it,
+  # into the band of top-level rows.
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  set slew_buffers 0
+  set slew_chains 0
+  if {[llength [get_cells -quiet eco_slew_buffer_*]]} {
+    error "eco: the database already has slew buffers of an earlier round"
+  }
+  dict for {net_name pins} $over_nets {
+    lassign [net_driver $net_name] kind driver
+    if {$kind eq "pin"} {
+      set driver_term [sta::sta_to_db_pin $driver]
+      lassign [$driver_term getAvgXY] ok driver_x driver_y
+      set master [[$driver_term getInst] getMaster]
+      set suffix _ASAP7_75t_SL
+      if {![$master isBlock]} {
+        regexp {(_ASAP7_75t_[A-Z]+)$} [$master getName] match suffix
+      }
+    } elseif {$kind eq "port"} {
+      lassign [load_place $driver 1] driver_x driver_y
+      set master NULL
+      set suffix _ASAP7_75t_SL
+    } else {
+      error "eco: net $net_name has no single driver"
+    }
+    set groups [dict create]
+    foreach pin $pins {
+      dict lappend groups [lindex [load_place $pin [dict exists $slew_ports [get_full_name $pin]]] 2] $pin
+    }
+    # a slice's output or a port drives only the first buffer, beside it
+    set first 1
+    if {$kind eq "port" || [$master isBlock]} {
+      set first 0
+    }
+    dict for {group group_pins} $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      set worst 0.0
+      foreach pin $group_pins {
+        lassign [load_place $pin [dict exists $slew_ports [get_full_name $pin]]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      set centre_x [expr {$sum_x / [llength $group_pins]}]
+      set centre_y [expr {$sum_y / [llength $group_pins]}]
+      set steps [expr {max(2, min(6, int(ceil(sqrt($worst / (0.7 * $slew_limit))))))}]
+      # the buffer nearest the pins first, each next one driving the last
+      set loads $group_pins
+      for {set step [expr {$steps - 1}]} {$step >= $first} {incr step -1} {
+        set x [expr {round($driver_x + ($centre_x - $driver_x) * $step / $steps)}]
+        set y [expr {round($driver_y + ($centre_y - $driver_y) * $step / $steps)}]
+        foreach box $blocks {
+          if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            set y [expr {[$box yMax] + $dbu}]
+          }
+        }
+        set x [expr {max([$core xMin] + $dbu, min([$core xMax] - 2 * $dbu, $x))}]
+        set y [expr {max([$core yMin] + $dbu, min([$core yMax] - $dbu, $y))}]
+        set name eco_slew_buffer_$slew_buffers
+        # insert_buffer appends a number to the names that it is given
+        set buffer [insert_buffer -buffer_cell BUFx12f$suffix -load_pins $loads \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name $name -net_name [string map {buffer net} $name]]
+        set loads [get_pins -quiet -of_objects $buffer -filter "direction == input"]
+        if {[llength $loads] != 1} {
+          error "eco: insert_buffer gave no buffer with one input for $net_name"
+        }
+        incr slew_buffers
+      }
+      puts "eco: $net_name, [llength $group_pins] pins of $group up to [format %.1f $worst] ps, [expr {$steps - $first}] buffers towards ([format %.1f [expr {$centre_x / $dbu}]] [format %.1f [expr {$centre_y / $dbu}]])"
+      incr slew_chains
+    }
+  }
+  # The extraction is not read again: insert_buffer keeps a net's name on the
+  # side of its loads, where the old wire's parasitics would be taken up. The
+  # nets that it changed keep the placement estimates that it gave them.
+  puts "eco: $slew_buffers buffers in $slew_chains chains inserted along long wires"
 }
 
 # On a routed design repair_timing estimates the nets it changes with the

@@ -353,11 +353,13 @@ if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
   # A pin that stays over is on a wire too long for any driver. Its net's pins
   # over the limit are grouped by the slice or memory that they belong to, the
   # others making one group, and each group gets a chain of buffers on the
-  # straight line from the driver to the group's centre, at equal steps.
-  # Since a wire's own slew grows with the square of its length, a group whose
-  # worst pin reads S takes ceil(sqrt(S / (0.7 limit))) steps, at least two.
-  # A buffer that would stand over a slice or a memory moves to just above it,
-  # into the band of top-level rows.
+  # straight line from the driver to the group's centre, at equal steps of at
+  # most ECO_SLEW_STEP um (two steps at least). On the final top of run r9,
+  # after a round whose chains had steps of up to 150 um, the loads of its
+  # buffers read at most 283.5 ps at SS where they stood within 75 um of their
+  # buffer, and up to 478 ps beyond 125 um (14,477 loads read). A buffer that
+  # would stand over a slice or a memory moves to just above it, into the band
+  # of top-level rows.
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set blocks {}
@@ -366,11 +368,10 @@ if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
       lappend blocks [$inst getBBox]
     }
   }
+  # names go on from an earlier round's buffers
   set slew_buffers 0
   set slew_chains 0
-  if {[llength [get_cells -quiet eco_slew_buffer_*]]} {
-    error "eco: the database already has slew buffers of an earlier round"
-  }
+  set slew_name_base [llength [get_cells -quiet eco_slew_buffer_*]]
   dict for {net_name pins} $over_nets {
     lassign [net_driver $net_name] kind driver
     if {$kind eq "pin"} {
@@ -409,7 +410,8 @@ if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
       }
       set centre_x [expr {$sum_x / [llength $group_pins]}]
       set centre_y [expr {$sum_y / [llength $group_pins]}]
-      set steps [expr {max(2, min(6, int(ceil(sqrt($worst / (0.7 * $slew_limit))))))}]
+      set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $dbu}]
+      set steps [expr {max(2, int(ceil($distance / $::env(ECO_SLEW_STEP))))}]
       # the buffer nearest the pins first, each next one driving the last
       set loads $group_pins
       for {set step [expr {$steps - 1}]} {$step >= $first} {incr step -1} {
@@ -422,7 +424,7 @@ if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
         }
         set x [expr {max([$core xMin] + $dbu, min([$core xMax] - 2 * $dbu, $x))}]
         set y [expr {max([$core yMin] + $dbu, min([$core yMax] - $dbu, $y))}]
-        set name eco_slew_buffer_$slew_buffers
+        set name eco_slew_buffer_[expr {$slew_name_base + $slew_buffers}]_
         # insert_buffer appends a number to the names that it is given
         set buffer [insert_buffer -buffer_cell BUFx12f$suffix -load_pins $loads \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -433,7 +435,7 @@ if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
         }
         incr slew_buffers
       }
-      puts "eco: $net_name, [llength $group_pins] pins of $group up to [format %.1f $worst] ps, [expr {$steps - $first}] buffers towards ([format %.1f [expr {$centre_x / $dbu}]] [format %.1f [expr {$centre_y / $dbu}]])"
+      puts "eco: $net_name, [llength $group_pins] pins of $group up to [format %.1f $worst] ps, [format %.1f $distance] um away, [expr {$steps - $first}] buffers towards ([format %.1f [expr {$centre_x / $dbu}]] [format %.1f [expr {$centre_y / $dbu}]])"
       incr slew_chains
     }
   }

@@ -162,4 +162,4 @@ The pin order of each level is written from its repaired routed database by ``fl
 Known misses
 ------------
 
-The slice passes sign-off in both revisions. Neither top has yet passed sign-off, so the top's views are not fit for a chip's sign-off. The base top's last whole sign-off run (run r8, after its third ECO round) passes every check but electrical, which it fails on 16 pins over the 320 ps slew limit at SS, worst 365.6 ps, on long nets of the slice links and the configuration unit. That miss stands in the project's pending list with its cause. The final top has had no sign-off run. Flat timing of the tops with their slices is not yet repeated on the repaired tops. Both levels' timing views rest on the typical-only SRAM models and are estimates where an arc passes through an SRAM.
+The slice passes sign-off in both revisions. Neither top has yet passed sign-off, so the top's views are not fit for a chip's sign-off. The final top's last sign-off run (run r9, after its fourth ECO round) failed electrical on one pin over the 320 ps slew limit (326.6 ps at SS) and passed slack, clocks, IR drop, routing and LVS; its DRC had not ended. The base top's last whole run (run r8) failed electrical on 16 pins, before the top's constraints set the slew limit at the slices' pins. Flat timing of the tops with their slices was last run on r8's base top, where paths across a slice's edge read up to 23 ps worse than the top's own timing with the views (see the views' limits above). These misses stand in the project's pending list with their causes. Both levels' timing views rest on the typical-only SRAM models and are estimates where an arc passes through an SRAM.

@@ -270,3 +270,25 @@ Every run that decided something, newest last. Slack is the worst setup slack at
      - 2 after the first round's 25 iterations, 0 after the second round
      - not measured
      - not measured
+   * - r9
+     - b6daa78 flow for the third ECO round, 62d0a4b for the fourth; r8's build folder
+     - ``umber_rrs``
+     - final revision: GDS after four ECO rounds; sign-off failed electrical on 1 pin and passed slack, LVS, routing, IR, clocks and gatesim; drc, mutants and levels had not ended when the machine was shut down and the build was lost
+     - +5.7 extracted by the flow after the fourth round
+     - 0
+     - +4.2
+     - 0 (r7's global route)
+     - 0 after each ECO round (sign-off routing passes)
+     - not measured
+     - not measured
+   * - r9
+     - b6daa78 flow for the third ECO round, 62d0a4b for the fourth; r8's build folder
+     - ``umber_rrs``
+     - base revision: third round routed clean (+5.1 ps setup, -19.3 ps hold, 71 pins over the slew limit); fourth round still in its detailed route when the machine was shut down and the build was lost
+     - +5.1 extracted by the flow after the third round
+     - 0
+     - -19.3 after the third round
+     - 0 (r7's global route)
+     - 0 after the third round
+     - not measured
+     - not measured

@@ -2,33 +2,33 @@
 
 Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16-channel enterprise SSD controller, in ASAP7 at 850 MHz. Four identical hardened slices (`umber_slice`) each stage the read data of four NAND channels and escalate a codeword that fails to decode from hard decode through shifted-threshold rereads and a multi-sense soft read to die-parity rebuild. The top (`umber_rrs`) holds the dispatch arbiter, a tag-matched crossbar to six external LDPC decoders, status return, the rebuild XOR engine and the AHB-Lite configuration port. The design has 26 SRAMs.
 
-![Base top after its third ECO round in run r8: four slices along the south edge, the crossbar band at the north, the accumulators at the east end](runs/images/umber_rrs-r8-base-eco.png)
+![Final top after its fourth ECO round in run r9: four slices along the south edge, the crossbar band at the north, the accumulators at the east end](runs/images/umber_rrs-r9-final-eco.png)
 
 ## Status
 
 | Level and revision | Sign-off | Run |
 | --- | --- | --- |
 | `umber_slice-base` | **SIGNOFF PASS** (whole run on a clean-checkout build of commit af826f8) | r6 |
-| `umber_rrs-base` | not signed off: after its third ECO round its whole sign-off run passed 26 checks and failed two: electrical, on 16 pins over the slew limit (worst 365.6 ps against 320 ps at SS), and levels, because the slice's own run in that build folder had been stopped before its end | r8 |
+| `umber_rrs-base` | not signed off: its r8 sign-off run failed electrical (16 pins over the slew limit, worst 365.6 ps against 320 ps at SS, and 169 slice pins that no check then saw) and levels; in r9 its third ECO round with the slew step left 71 pins over, and its fourth round had not ended when the machine was shut down | r8, r9 |
 | `umber_slice-final` | **SIGNOFF PASS** (whole run on a clean-checkout build of commit af826f8) | r6 |
-| `umber_rrs-final` | not signed off; its first two ECO rounds ended at -7.2 ps setup and +4.3 ps hold by the flow's extraction, and its third round had not ended at this landing | r8 |
+| `umber_rrs-final` | not signed off: after its fourth ECO round its whole sign-off run passed 25 checks and failed electrical, on 1 pin over the slew limit (326.6 ps at SS); drc, mutants and levels had not ended when the machine was shut down | r9 |
 
-Neither revision is **signed off** as a whole, because neither top is. Run r8 (`runs/r8-top-eco-rounds.rst`) took both tops through the ECO stage in run r6's and r7's build folder, from the clone of commit e5b371f and the flow commits named in the record. The base top's second round left the loop from slice 3's link tag to its `dsp_ready` input at -72.0 ps, because the repair judged the re-routed link nets by placement estimates. A third round now repairs hold and slew before its route and meets setup after it by threshold voltage swaps, which keep every wire and are judged on the extraction. On the base top it ended at +8.4 ps setup and +4.8 ps hold. Its sign-off run then passed slack, clocks, IR drop, routing, LVS, equivalence, the RTL comparison and the gate-level bench for the first time at the top. Sixteen pins on long nets stay over the slew limit, with SL drivers already. The placement estimate read half their extracted slew, so the repair before the route left them. The third round therefore now upsizes such drivers with their extracted wires kept (commits cb9d83d and 2feca8a), and that round was running on both tops at this landing, beside new sign-off runs of both slices, whose earlier runs in that build folder had been stopped before their end. Both slices passed again (28 checks each). Neither third round ended before the session's stop: the base top's repair session stopped once on a pin without access point (DRT-1231) and was being repeated, as the stage does.
+Neither revision is **signed off** as a whole, because neither top is. Run r9 (`runs/r9-top-slew-rounds.rst`) found that the slices' Liberty views carry no slew limit, so that 169 slice input pins of the base top were over 320 ps (up to 1.6 ns at SS) with no check failing. The top's constraints now set the limit for the whole design (commit b6daa78), and the ECO stage buffers the long nets over it in chains of at most 70 um towards each slice's pins, in a third and a fourth round (commit 62d0a4b). On the final top the fourth round met setup (+5.7 ps) and hold (+4.2 ps) by the flow's extraction, and its sign-off run passed slack, clocks, IR drop, routing, LVS, equivalence, the RTL comparison and the gate-level bench, and failed electrical on one chain buffer's input at 326.6 ps. The machine was then shut down, and run r9's build folder with every database of both tops was lost. Run r10 rebuilds both revisions from a clean clone of commit 62d0a4b.
 
 Since run r3 the RTL has three changes, each for a failing report or test: the crossbar loads its selects in the cycle after the grant (r3's setup miss of 91.4 ps at the top), the AHB unit drops a held transfer at every fabric reset (design review finding 14), and the slices' assertions start after 16 cycles of reset (r3's gate-level failures). The final revision (deadline-aware escalation) has its plan, a design review, a model, RTL behind `UMBER_FINAL` and bench runs, all passing. Its slice copies the base's pins and routes clean at 53.0% utilization against the specification's 55%.
 
-Figures below name their run (records in `runs/`). The slices' sign-off figures are r6's whole runs with extracted parasitics and 5% derates, on commit af826f8, whose RTL last changed in commit 0284b66. The top's sign-off figures are r8's run on the base top after its third ECO round, whose flow is that of commit 0d7724e with the slew step of 9d6e24d, on the RTL of commit 0284b66.
+Figures below name their run (records in `runs/`). The slices' sign-off figures are r6's whole runs with extracted parasitics and 5% derates, on commit af826f8, whose RTL last changed in commit 0284b66. The top's sign-off figures are r9's run on the final top after its fourth ECO round, whose flow is that of commit 62d0a4b, on the RTL of commit 0284b66, except where a row names r8's run on the base top after its third round (flow of commit 0d7724e with the slew step of 9d6e24d).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, slice | 850 MHz (1.176 ns) at SS, uncertainty 35 ps | worst setup +1.5 ps base, +5.3 ps final (sign-off) | r6 |
-| Core clock, top | as above | worst setup +7.6 ps (sign-off), after the third ECO round's threshold voltage pass; -72.0 ps after the second round | r8 |
-| Hold at FF | no violation | slice +2.8 ps base, +6.1 ps final (sign-off); top +4.8 ps (sign-off) | r6, r8 |
+| Core clock, top | as above | final: slack passes at every corner in both modes (sign-off), +5.7 ps by the flow's extraction; base: +7.6 ps (sign-off) after r8's third round | r9, r8 |
+| Hold at FF | no violation | slice +2.8 ps base, +6.1 ps final (sign-off); top +4.2 ps final by the flow's extraction, slack passes (sign-off); base +4.8 ps (sign-off) | r6, r9, r8 |
 | Hold buffers | (utilization) | slice 1,880 in r5 and r6 before the ECO stage's 107; top 2,570 at the tree, 52 at global route and 426 in the three ECO rounds (r7 and r8) | r6, r8 |
 | Flat timing across both levels | no violation | setup -15.3 ps at SS in func inside slice 0 (+1.5 ps in the slice alone); hold -6.6 ps at FF into slice 1 in both modes; port paths are left to each level's sign-off | r8 |
 | Port registers near the mean (design review finding 10) | within 5% of the period at every corner | slice 54.9 ps base, 49.9 ps final at SS against 58.8 (sign-off); top: every port-skew item passes (sign-off) | r6, r8 |
 | Clock slew | 60 ps at TT | slice 49.2 ps base, 49.9 ps final (sign-off); top passes (sign-off) | r6, r8 |
-| Signal slew | 320 ps | slice passes (sign-off); top 16 pins over, worst 365.6 ps at SS (sign-off) | r6, r8 |
+| Signal slew | 320 ps | slice passes (sign-off); final top 1 pin over, 326.6 ps at SS (sign-off); base top 71 pins over after its third round with the slew step (flow's extraction) | r6, r9 |
 | Fabric clock | 400 MHz, asynchronous | crossing bounded by set_max_delay 1.176 ns; port skew passes | r3 |
 | Modes | func and shift | both judged by sign-off at SS, TT and FF | r6, r3 |
 | Cells per slice | about 22,000 | 22,055 at synthesis; 25,364 routed and repaired (26,576 final) | r6 |
@@ -39,22 +39,24 @@ Figures below name their run (records in `runs/`). The slices' sign-off figures 
 | Channels between slices | at most 12 um | 10.03 um; 5.028 um between slice 3 and the accumulators | r4 |
 | SLVT share | at most 25% of cells | slice 13.7% base, 10.8% final; top 8.0% after the ECO stage | r6, r8 |
 | Routing layers | slice M1 to M6, top M7, power M8 and M9 | as set; no signal wire above them | r6, r3 |
-| Detailed routing | no violation | slice 0, both revisions (sign-off); top 0 (sign-off) | r6, r8 |
-| DRC and LVS | clean | slice pass, both revisions (sign-off); top DRC passes on the 183 windows drawn, LVS passes (sign-off) | r6, r8 |
+| Detailed routing | no violation | slice 0, both revisions (sign-off); top 0 (sign-off) | r6, r9 |
+| DRC and LVS | clean | slice pass, both revisions (sign-off); base top DRC passes on the 183 windows drawn (r8); LVS passes on both tops (sign-off), final top's DRC had not ended | r6, r8, r9 |
 | Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.485% base, 0.485% final (sign-off); top 1.15% VDD, 0.95% VSS with the bump sources (sign-off) | r6, r8 |
 | Soft codeword at a decoder port | 432 cycles | 432 | bench |
 | Grant to first beat | at most 6 cycles | the RTL assertion holds in every bench run; port turnaround 6 cycles | bench |
 | Protocol models | pass | tag lifecycle 1,337,420 states, pipeline 420,049 states, final revision's ageing 187,694 states, no error | make model |
 | Testbench, coverage, mutants | pass | 12 of 12 runs; lines 99.70%, branches 99.65%; mutants 27 of 30 and 16 of 20 at the top (r3's check), 27 of 30 and 17 of 20 over the base slice's modules, 28 of 30 and 15 of 20 over the final slice's (sign-off) | bench, r6 |
-| Gate-level bench | pass | slice: 24 of 24 items, both revisions; top: 24 of 24 items (sign-off) | r6, r8 |
+| Gate-level bench | pass | slice: 24 of 24 items, both revisions; top: 24 of 24 items, both revisions (sign-off) | r6, r8, r9 |
 | Four-state reset simulation | no control output unknown after reset | pass, both revisions | r6 |
 | Scan shift, every chain | no wrong bit | pass on r6's repaired slices (eight chains of 521 to 522 flip-flops base, 556 to 557 final) and on r8's repaired base top (5,168 shift cycles) | r6, r8 |
 
 ## Open items and known weaknesses
 
-- Neither top is signed off. The base top's sign-off run of r8 fails electrical alone, on 16 pins over the slew limit (listed in `signoff/pending`). The third ECO round that upsizes their drivers has not ended on either top (its first detailed-route iteration counted 3,060 violations on the base top against 950 without the step), and the final top has had no sign-off run. Flat timing fails on a setup path inside slice 0 (-15.3 ps, +1.5 ps in the slice alone) and a hold path from the top into slice 1 (-6.6 ps), listed in `signoff/pending`. Compare-revisions of the tops, `make handoff` for the tops and release 1.0 follow their sign-off.
+- Neither top is signed off. The final top's sign-off run of r9 failed electrical on one pin, the input of a third-round chain buffer whose net the fourth round had read under 288 ps and left, and which the routes of its neighbours moved to 326.6 ps. Its drc, mutants and levels checks had not ended. The base top's fourth round had not ended. All of r9's databases were lost with the machine, and run r10 rebuilds both revisions from a clean clone; a stopped rebuild goes on from its build folder. Flat timing has not been run on the r9 tops. On r8's base top it failed on a setup path from slice 0 through the top back into slice 0 (-15.3 ps) and a hold path into slice 1 (-6.6 ps), because the slices' views carry no on-chip variation (listed in `signoff/pending`). Compare-revisions of the tops, `make handoff` for the tops and release 1.0 follow their sign-off.
+- The slices' Liberty views, written by OpenROAD's `write_timing_model`, leave the constraints' derates out and carry no slew limit, and their checks are single values at a zero input slew. The top's constraints set the slew limit at the slices' pins. The derates are not yet made up for at the top (a derate on the slice's cell was tried in r9 and did not serve), so flat timing stays the check of paths across a slice's edge.
+- Four ECO rounds take about 7 hours at 8 threads on the top, and the top's first detailed route about 3 hours, so `make signoff` cannot end within one working day of this machine.
 - Each ECO round's route moves the slice links' loop (`dsp_tag` to `dsp_ready`) and long nets' slew away from what the repair expected, because a resized driver's nets are routed again and the repair judges them by placement estimates, which read half the extracted slew on the long top nets of r8. The threshold voltage pass after the last route is exact but can only swap cells. The first two rounds still repair setup before their routes.
-- The base top's ECO database of r8 was made by rounds run partly by hand with the Makefile's own macros (the second round after a stop, the third into a side folder that was then moved into place), and the stage digests were written to match. The record says which commit each round ran with.
+- The tops' ECO databases of r8 and r9 were made by rounds run partly by hand with the Makefile's own macros (after stops, and into side folders that were then moved into place), and the stage digests were written to match. The records say which commit each round ran with. Both are lost, and r10 runs the stage as the Makefile gives it.
 - The base slice's slack at sign-off is thin (+1.5 ps setup, +2.8 ps hold). Flat timing of run r8 reads the clock gate path in slice 0 at -15.3 ps, where the slice alone passes, so the slice's margin does not cover the clock it gets at the top.
 - The ECO stage's detailed route stops with DRT-1231 on a scan enable pin of an untouched flip-flop in the second round of both slices, although the pin had its access point. The stage then repeats the repair session with that pin's net taken up before its only route (commit 9501a9e), which routed both slices clean in run r6. The cause inside the router is not known.
 - Mutants 22 (`word_sop`) and 25 (`member_pointer`) of the slice's draw survive in both revisions. The specification gives no outcome at the pins that would tell 22 apart, and 25 changes nothing seen at the pins.

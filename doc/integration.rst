@@ -145,7 +145,7 @@ Hand-off views
 
 The SRAM models have a typical view only. Arcs that pass through an SRAM are derated by 10% and should be read as estimates.
 
-The Liberty views have two limits that a chip's timing must allow for. First, OpenROAD's ``write_timing_model`` leaves the constraints' on-chip variation out: a slice view written with a derate of 1.10 in place of the constraints' 1.05 had the same values to the last digit. Setup and hold checks at a view's input pins and the delays of its output arcs are therefore nominal, and a path across the block's edge reads better than it does in a flat analysis, in which the 5% derates apply inside the block too. Run r8's flat timing of the base top with its slices read a hold path into slice 1 12 ps worse than the slice's view gives it (the view's hold check at ``sts_entry[4]`` is 179.2 ps at FF, the flat path's 191.4 ps), and a path from slice 0 through the top back into slice 0 23 ps worse. Second, the views carry no slew limit on their input pins, and their checks are single values taken at a zero input slew. The top's constraints therefore set the cells' 320 ps limit for the whole design, so that it holds at the slices' pins, and a chip using the top's view should do the same at the block's inputs.
+The Liberty views are written by OpenROAD's ``write_timing_model``, which leaves the constraints' on-chip variation out: a slice view written with a derate of 1.10 in place of the constraints' 1.05 had the same values to the last digit. A chip's derates do apply to a view's output arcs, which then read as a flat analysis does, but not to the clock and data paths inside a setup or hold check. Each input's setup and hold check is therefore raised by what the 5% derates cost that input's worst path inside the block, read in the same session as the change of the input's slack with the derates taken away and the input timed from the clock's source (for the slice at FF after routing, about 14 ps on ``sts_entry[4]``, whose hold check reads 167.8 ps in place of 153.0 ps). A chip should not derate these checks again. The views' checks are single values taken at a zero input slew, and they carry no slew limit on their input pins. The top's constraints therefore set the cells' 320 ps limit for the whole design, so that it holds at the slices' pins, and a chip using the top's view should do the same at the block's inputs.
 
 Revisions
 ---------

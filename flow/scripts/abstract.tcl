@@ -34,4 +34,63 @@ set_clock_latency -source 0 [all_clocks]
 foreach corner $::env(CORNERS) {
   write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 }
+
+# write_timing_model leaves the derates out, so each input's setup and hold
+# check is raised by what the derates cost its worst path inside the block,
+# read as the change of the port's slack with the derates taken away. The top
+# then reads a path across the edge as flat timing does. The inputs are
+# timed from the clock's source here, since a reference pin's latency would
+# be derated too.
+set inputs [all_inputs -no_clocks]
+unset_input_delay $inputs
+set_input_delay 0 -clock [get_clocks core_clk] $inputs
+set ports {}
+foreach port $inputs {
+  lappend ports [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]
+}
+unset_timing_derate
+
+set check_margins [dict create]
+foreach {name derated_setup derated_hold} $ports {
+  set port [get_ports $name]
+  set setup_margin 0.0
+  set hold_margin 0.0
+  if {abs($derated_setup) < 1e6} {
+    set setup_margin [expr {max(0.0, [get_property $port slack_max] - $derated_setup)}]
+  }
+  if {abs($derated_hold) < 1e6} {
+    set hold_margin [expr {max(0.0, [get_property $port slack_min] - $derated_hold)}]
+  }
+  dict set check_margins $name [list $setup_margin $hold_margin]
+}
+
+foreach corner $::env(CORNERS) {
+  set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+  set view_in [open $view]
+  set view_text [read $view_in]
+  close $view_in
+  set view_out [open $view w]
+  set pin ""
+  set margin 0.0
+  set raised 0
+  foreach line [split [string trimright $view_text \n] \n] {
+    if {[regexp {^\s*pin\("(.*)"\)} $line -> pin]} {
+      set margin 0.0
+    } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+      set margin 0.0
+      if {[dict exists $check_margins $pin]} {
+        set margin [lindex [dict get $check_margins $pin] [expr {$check eq "setup" ? 0 : 1}]]
+      }
+    } elseif {[regexp {timing_type : } $line]} {
+      set margin 0.0
+    } elseif {$margin > 0.0 && [regexp {^(\s*values\(")([-0-9.eE]+)("\);)$} $line -> head value tail]} {
+      set line $head[format %.5f [expr {$value + $margin}]]$tail
+      incr raised
+    }
+    puts $view_out $line
+  }
+  close $view_out
+  puts "abstract: $raised check values raised by the derates"
+}
+
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

@@ -282,14 +282,17 @@ slice-eco: slice-route
 # slices' pins. A fourth round repeats the third on its routed result, since
 # the buffers' own wires were judged by placement estimates before the route
 # (run r9: 26 pins over the limit on the final top after the third round).
+# The fourth round counts a pin over 80% of the limit, since the routes of its
+# neighbours moved a net of the final top of r9 from under 288 ps to 326.6 ps.
 top_slew_round = ECO_SETUP_MARGIN=-1176 ECO_SLEW_RESIZE=1 ECO_SLEW_STEP=70
+top_last_slew_round = $(top_slew_round) ECO_SLEW_FRACTION=0.8
 top_eco_sources = $(call eco_sources,$(top_results)) flow/scripts/eco_vt.tcl $(TOP_SDC)
 top-eco: top-route
 	$(call on_content_change,$(BUILD)/umber_rrs_eco.digest,$(top_eco_sources),umber_rrs: routed database,\
 	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco1,$(top_results)/5_route) && \
 	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco2,$(BUILD)/umber_rrs_eco1/results/6_final) && \
 	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco3,$(BUILD)/umber_rrs_eco2/results/6_final,$(top_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco3)) && \
-	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco,$(BUILD)/umber_rrs_eco3/results/6_final,$(top_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco)))
+	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco,$(BUILD)/umber_rrs_eco3/results/6_final,$(top_last_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco)))
 	$(top_flow) $(call eco_folders,$(BUILD)/umber_rrs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/save_layout.tcl \
 	  LAYOUT_DB=6_final.odb RUN_LOG_NAME_STEM=layout_image_6_final run
 

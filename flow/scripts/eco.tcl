@@ -207,8 +207,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Where ECO_SLEW_RESIZE is 1, every input pin whose slew by the extraction is
-# within a tenth of the limit counts as over it, since the route that follows
-# moves wires. The driver of such a pin takes the largest size of its family
+# over ECO_SLEW_FRACTION of the limit (0.9 unless given) counts as over it,
+# since the route that follows moves wires. The driver of such a pin takes the largest size of its family
 # and threshold voltage up to four times its area. On the top of run r8 the
 # placement estimate read half the extracted slew on such long nets, so
 # repair_design left them. The limit is read from the constraints, which set it
@@ -296,7 +296,11 @@ if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
   if {![regexp -line {^\S+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \((VIOLATED|MET)\)} $slew_report match slew_limit]} {
     error "eco: no slew limit in the report of report_check_types -max_slew"
   }
-  set slew_threshold [expr {0.9 * $slew_limit}]
+  set slew_fraction 0.9
+  if {[info exists ::env(ECO_SLEW_FRACTION)]} {
+    set slew_fraction $::env(ECO_SLEW_FRACTION)
+  }
+  set slew_threshold [expr {$slew_fraction * $slew_limit}]
   set over_nets [slew_over_pins $slew_threshold]
   puts "eco: slew limit $slew_limit ps, [dict size $over_nets] nets with pins over $slew_threshold ps by the extraction"
   set drivers [dict create]

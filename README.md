@@ -13,7 +13,7 @@ Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16
 | `umber_slice-final` | **SIGNOFF PASS** (whole run on a clean-checkout build of commit af826f8) | r6 |
 | `umber_rrs-final` | not signed off: after its fourth ECO round its whole sign-off run passed 25 checks and failed electrical, on 1 pin over the slew limit (326.6 ps at SS); drc, mutants and levels had not ended when the machine was shut down | r9 |
 
-Neither revision is **signed off** as a whole, because neither top is. Run r9 (`runs/r9-top-slew-rounds.rst`) found that the slices' Liberty views carry no slew limit, so that 169 slice input pins of the base top were over 320 ps (up to 1.6 ns at SS) with no check failing. The top's constraints now set the limit for the whole design (commit b6daa78), and the ECO stage buffers the long nets over it in chains of at most 70 um towards each slice's pins, in a third and a fourth round (commit 62d0a4b). On the final top the fourth round met setup (+5.7 ps) and hold (+4.2 ps) by the flow's extraction, and its sign-off run passed slack, clocks, IR drop, routing, LVS, equivalence, the RTL comparison and the gate-level bench, and failed electrical on one chain buffer's input at 326.6 ps. The machine was then shut down, and run r9's build folder with every database of both tops was lost. Run r10 rebuilds both revisions from a clean clone of commit 62d0a4b.
+Neither revision is **signed off** as a whole, because neither top is. Run r9 (`runs/r9-top-slew-rounds.rst`) found that the slices' Liberty views carry no slew limit, so that 169 slice input pins of the base top were over 320 ps (up to 1.6 ns at SS) with no check failing. The top's constraints now set the limit for the whole design (commit b6daa78), and the ECO stage buffers the long nets over it in chains of at most 70 um towards each slice's pins, in a third and a fourth round (commit 62d0a4b). On the final top the fourth round met setup (+5.7 ps) and hold (+4.2 ps) by the flow's extraction, and its sign-off run passed slack, clocks, IR drop, routing, LVS, equivalence, the RTL comparison and the gate-level bench, and failed electrical on one chain buffer's input at 326.6 ps. The machine was then shut down, and run r9's build folder with every database of both tops was lost. Run r10 rebuilds both revisions from a clean clone of commit 62d0a4b, with the slices' views of commit a17b9ec, whose setup and hold checks carry the derates that OpenROAD's `write_timing_model` leaves out (about 22 ps at SS and 14 ps at FF for the median input).
 
 Since run r3 the RTL has three changes, each for a failing report or test: the crossbar loads its selects in the cycle after the grant (r3's setup miss of 91.4 ps at the top), the AHB unit drops a held transfer at every fabric reset (design review finding 14), and the slices' assertions start after 16 cycles of reset (r3's gate-level failures). The final revision (deadline-aware escalation) has its plan, a design review, a model, RTL behind `UMBER_FINAL` and bench runs, all passing. Its slice copies the base's pins and routes clean at 53.0% utilization against the specification's 55%.
 
@@ -53,7 +53,7 @@ Figures below name their run (records in `runs/`). The slices' sign-off figures 
 ## Open items and known weaknesses
 
 - Neither top is signed off. The final top's sign-off run of r9 failed electrical on one pin, the input of a third-round chain buffer whose net the fourth round had read under 288 ps and left, and which the routes of its neighbours moved to 326.6 ps. Its drc, mutants and levels checks had not ended. The base top's fourth round had not ended. All of r9's databases were lost with the machine, and run r10 rebuilds both revisions from a clean clone; a stopped rebuild goes on from its build folder. Flat timing has not been run on the r9 tops. On r8's base top it failed on a setup path from slice 0 through the top back into slice 0 (-15.3 ps) and a hold path into slice 1 (-6.6 ps), because the slices' views carry no on-chip variation (listed in `signoff/pending`). Compare-revisions of the tops, `make handoff` for the tops and release 1.0 follow their sign-off.
-- The slices' Liberty views, written by OpenROAD's `write_timing_model`, leave the constraints' derates out and carry no slew limit, and their checks are single values at a zero input slew. The top's constraints set the slew limit at the slices' pins. The derates are not yet made up for at the top (a derate on the slice's cell was tried in r9 and did not serve), so flat timing stays the check of paths across a slice's edge.
+- The slices' Liberty views, written by OpenROAD's `write_timing_model`, leave the constraints' derates out and carry no slew limit, and their checks are single values at a zero input slew. The top's constraints set the slew limit at the slices' pins. Since commit a17b9ec each input's setup and hold check is raised by what the derates cost its worst path inside the slice (on the base slice of r10: 18.5 to 34.0 ps at SS, 11.8 to 24.0 ps at FF), which should bring the top's own timing of paths across a slice's edge to flat timing's. No top built with these views has been routed yet, so flat timing has not confirmed it.
 - Four ECO rounds take about 7 hours at 8 threads on the top, and the top's first detailed route about 3 hours, so `make signoff` cannot end within one working day of this machine.
 - Each ECO round's route moves the slice links' loop (`dsp_tag` to `dsp_ready`) and long nets' slew away from what the repair expected, because a resized driver's nets are routed again and the repair judges them by placement estimates, which read half the extracted slew on the long top nets of r8. The threshold voltage pass after the last route is exact but can only swap cells. The first two rounds still repair setup before their routes.
 - The tops' ECO databases of r8 and r9 were made by rounds run partly by hand with the Makefile's own macros (after stops, and into side folders that were then moved into place), and the stage digests were written to match. The records say which commit each round ran with. Both are lost, and r10 runs the stage as the Makefile gives it.
@@ -87,7 +87,7 @@ The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), 
 | `make slice-clocks`, `make top-clocks` | Insertion delay by group of sinks (registers, SRAMs and slices) at both corners. |
 | `make flat-timing` | Setup and hold across both levels in both modes, from the final netlists and per-corner parasitics that the two `signoff run`s wrote (run it after them). |
 | `make flat-timing-bad` | The flat timing check's own bad case: the top's parasitics without one net, which must fail. |
-| `make slice-eco`, `make top-eco` | Timing repair on a level's routed database, in `build/<level>_eco`, whose result the views, the top and sign-off take: two rounds on the slice, and on the top a third that repairs hold and slew before its route and setup after it by threshold voltage alone. |
+| `make slice-eco`, `make top-eco` | Timing repair on a level's routed database, in `build/<level>_eco`, whose result the views, the top and sign-off take: two rounds on the slice, and on the top a third and a fourth that repair hold and slew before their routes (slew chains of at most 70 um, the fourth counting pins over 80% of the limit) and setup after them by threshold voltage alone. |
 | `make VARIANT=final ...` | Any target for the final revision, built in `build/final` with `UMBER_FINAL` defined and the base revision's pins. |
 | `make slice-grt`, `make top-grt` | A level through its clock tree and global route, where a change is judged before detailed routing. |
 | `make compare-revisions` | Outline, pins and macros of the two revisions' routed databases at both levels; `make compare-revisions-bad` is its own bad case. |

@@ -292,3 +292,26 @@ Every run that decided something, newest last. Slack is the worst setup slack at
      - 0 after the third round
      - not measured
      - not measured
+   * - r10
+     - 62d0a4b with a17b9ec's views, clean clone
+     - ``umber_slice``
+     - both revisions: GDS after the ECO stage, views with the derates; SIGNOFF PASS for base and final (27 checks each)
+     - +1.8 base, +5.3 final (flow's extraction after the ECO stage)
+     - 0
+     - +2.7 base, +5.7 final
+     - 0
+     - 0 (sign-off routing passes)
+     - not measured
+     - not measured
+   * - r10
+     - 62d0a4b with a17b9ec's views, clean clone
+     - ``umber_rrs``
+     - base: detailed route running at the landing (15 violations in its eighth iteration); final: global route
+     - base: core_clk met at global route; final +4.2 at global route
+     - base -43.8 (one bounded scan_en path in the flow's mode); final 0
+     - +5.1 base, +5.0 final at global route
+     - 0 both
+     - not ended
+     - 3,243 base and 2,854 final hold buffers at the tree
+     - not measured
+

@@ -66,7 +66,7 @@ The final slice routed clean in nine iterations (15,506, 3,726, 3,130, 275, 37, 
    PASS  mutants      2 of 2 items passed, 3172 s
    SIGNOFF PASS umber_slice-final: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The final top was taken to global route with ``make top-grt VARIANT=final`` and stopped there, since a second top's detailed route could not end before this session's stop. Its tree and repair put in 2,854 hold buffers. Global routing ended with no overflow, at +4.2 ps setup (the same bounded ``scan_en`` path to the fabric's registers, now met) and +5.0 ps hold.
+The final top was taken to global route with ``make top-grt VARIANT=final`` and stopped there, since a second top's detailed route could not have ended before the run was stopped. Its tree and repair put in 2,854 hold buffers. Global routing ended with no overflow, at +4.2 ps setup (the same bounded ``scan_en`` path to the fabric's registers, now met) and +5.0 ps hold.
 
 What was not run
 ----------------

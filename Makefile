@@ -286,13 +286,29 @@ slice-eco: slice-route
 # neighbours moved a net of the final top of r9 from under 288 ps to 326.6 ps.
 top_slew_round = ECO_SETUP_MARGIN=-1176 ECO_SLEW_RESIZE=1 ECO_SLEW_STEP=70
 top_last_slew_round = $(top_slew_round) ECO_SLEW_FRACTION=0.8
-top_eco_sources = $(call eco_sources,$(top_results)) flow/scripts/eco_vt.tcl $(TOP_SDC)
+#
+# A top round takes about two hours, most of it in its route, and four rounds
+# with the route before them do not fit in one working day of the machine. A
+# round whose result is clean by its own extraction and route (eco_judge.tcl)
+# therefore ends the stage: its folder becomes the stage's, and the rounds
+# after it are left out.
+top_eco_sources = $(call eco_sources,$(top_results)) flow/scripts/eco_vt.tcl flow/scripts/eco_judge.tcl $(TOP_SDC)
+# $(1) the level's flow command, $(2) the round's folder
+eco_judge = $(1) $(call eco_folders,$(2)) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_judge.tcl RUN_LOG_NAME_STEM=6_eco_judge run
+# $(1) a judged round's folder, $(2) the stage's folder, $(3) the rounds after
+eco_unless_clean = if [ -f $(1)/results/eco_clean.txt ]; then rm -rf $(2) && mv $(1) $(2); else $(3); fi
 top-eco: top-route
 	$(call on_content_change,$(BUILD)/umber_rrs_eco.digest,$(top_eco_sources),umber_rrs: routed database,\
 	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco1,$(top_results)/5_route) && \
-	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco2,$(BUILD)/umber_rrs_eco1/results/6_final) && \
-	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco3,$(BUILD)/umber_rrs_eco2/results/6_final,$(top_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco3)) && \
-	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco,$(BUILD)/umber_rrs_eco3/results/6_final,$(top_last_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco)))
+	  $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco1) && \
+	  $(call eco_unless_clean,$(BUILD)/umber_rrs_eco1,$(BUILD)/umber_rrs_eco,\
+	    $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco2,$(BUILD)/umber_rrs_eco1/results/6_final) && \
+	    $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco2) && \
+	    $(call eco_unless_clean,$(BUILD)/umber_rrs_eco2,$(BUILD)/umber_rrs_eco,\
+	      $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco3,$(BUILD)/umber_rrs_eco2/results/6_final,$(top_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco3)) && \
+	      $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco3) && \
+	      $(call eco_unless_clean,$(BUILD)/umber_rrs_eco3,$(BUILD)/umber_rrs_eco,\
+	        $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco,$(BUILD)/umber_rrs_eco3/results/6_final,$(top_last_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco))))))
 	$(top_flow) $(call eco_folders,$(BUILD)/umber_rrs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/save_layout.tcl \
 	  LAYOUT_DB=6_final.odb RUN_LOG_NAME_STEM=layout_image_6_final run
 

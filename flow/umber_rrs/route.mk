@@ -12,9 +12,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # repair with global-route parasitics
 export SKIP_INCREMENTAL_REPAIR = 0
 
-# the route stops at this iteration if it has not converged, and sign-off then
-# counts what is left
-export DETAILED_ROUTE_END_ITERATION = 25
+# The route stops at this iteration if it has not converged, and the ECO
+# stage's first round routes the nets of what is left again. Run r7's routes
+# stood at two violations from their twelfth iteration to their 25th, about
+# 1.5 minutes each, and the ECO round's route cleared both.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(UMBER_FLOW)/scripts/layer_rc.tcl

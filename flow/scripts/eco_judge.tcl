@@ -1,0 +1,80 @@
+# Judges an ECO round's result, so that the rounds after a clean one are left
+# out: it reads the round's 6_final database with the parasitics that the
+# round's last session extracted, and writes eco_clean.txt into the results
+# folder only if setup and hold slack are at least ECO_CLEAN_MARGIN ps at every
+# corner, no pin breaks a slew, capacitance or fanout limit, and the round's
+# detailed route ended with no violation. A figure that can't be read stops
+# the session, and the stage with it.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set clean_file $::env(RESULTS_DIR)/eco_clean.txt
+file delete $clean_file
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {![file exists $spef]} {
+  error "eco_judge: no parasitics $spef"
+}
+# read as parasitics.tcl reads them: once a corner, before and after the
+# constraints, since the port budgets count from the routed tree
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(UMBER_SDC_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+set margin 1.0
+if {[info exists ::env(ECO_CLEAN_MARGIN)]} {
+  set margin $::env(ECO_CLEAN_MARGIN)
+}
+set misses {}
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  foreach {kind min_max} {setup max hold min} {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+    puts [format "eco_judge: %s %s %.1f ps" $corner $kind $slack]
+    if {$slack < $margin} {
+      lappend misses "$corner $kind [format %.1f $slack] ps"
+    }
+  }
+}
+foreach {kind count} [list slew [sta::max_slew_violation_count] \
+                        capacitance [sta::max_capacitance_violation_count] \
+                        fanout [sta::max_fanout_violation_count]] {
+  puts "eco_judge: $count pins over the $kind limit"
+  if {$count != 0} {
+    lappend misses "$count $kind"
+  }
+}
+
+# The round's route writes its violations to its own report. A round that had
+# nothing to route has none, and then the routed database it started from
+# holds its violations.
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $route_report]} {
+  set route_report $::env(RESULTS_DIR)/input_drc.rpt
+}
+if {![file exists $route_report]} {
+  error "eco_judge: no violation report of the round's route"
+}
+set channel [open $route_report]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+puts "eco_judge: $violations routing violations in [file tail $route_report]"
+if {$violations != 0} {
+  lappend misses "$violations routing violations"
+}
+
+if {[llength $misses] == 0} {
+  set channel [open $clean_file w]
+  puts $channel "clean at a margin of $margin ps"
+  close $channel
+  puts "eco_judge: clean, the rounds after this one are left out"
+} else {
+  puts "eco_judge: not clean ([join $misses {, }]), the next round runs"
+}

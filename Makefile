@@ -291,7 +291,12 @@ top_last_slew_round = $(top_slew_round) ECO_SLEW_FRACTION=0.8
 # with the route before them do not fit in one working day of the machine. A
 # round whose result is clean by its own extraction and route (eco_judge.tcl)
 # therefore ends the stage: its folder becomes the stage's, and the rounds
-# after it are left out.
+# after it are left out. The first round is a slew round too, with setup left
+# to the threshold voltage pass after its route: the routed tops of run r7 read
+# -50.5 ps setup, and that pass took the third rounds of r9 from -54.1 and
+# -10.5 ps to +5.1 and +7.9 ps without moving a wire, while the setup repair
+# before a route had moved dsp_ready by up to 170 ps. A second round that
+# repairs setup before its route runs only if the first is left short.
 top_eco_sources = $(call eco_sources,$(top_results)) flow/scripts/eco_vt.tcl flow/scripts/eco_judge.tcl $(TOP_SDC)
 # $(1) the level's flow command, $(2) the round's folder
 eco_judge = $(1) $(call eco_folders,$(2)) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_judge.tcl RUN_LOG_NAME_STEM=6_eco_judge run
@@ -299,7 +304,7 @@ eco_judge = $(1) $(call eco_folders,$(2)) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_
 eco_unless_clean = if [ -f $(1)/results/eco_clean.txt ]; then rm -rf $(2) && mv $(1) $(2); else $(3); fi
 top-eco: top-route
 	$(call on_content_change,$(BUILD)/umber_rrs_eco.digest,$(top_eco_sources),umber_rrs: routed database,\
-	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco1,$(top_results)/5_route) && \
+	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco1,$(top_results)/5_route,$(top_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco1)) && \
 	  $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco1) && \
 	  $(call eco_unless_clean,$(BUILD)/umber_rrs_eco1,$(BUILD)/umber_rrs_eco,\
 	    $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco2,$(BUILD)/umber_rrs_eco1/results/6_final) && \

@@ -284,7 +284,11 @@ slice-eco: slice-route
 # (run r9: 26 pins over the limit on the final top after the third round).
 # The fourth round counts a pin over 80% of the limit, since the routes of its
 # neighbours moved a net of the final top of r9 from under 288 ps to 326.6 ps.
-top_slew_round = ECO_SETUP_MARGIN=-1176 ECO_SLEW_RESIZE=1 ECO_SLEW_STEP=70
+# The rounds' routes keep 25 iterations, where the top's first route stops at
+# 12: the final top's fourth round of r9 reached 0 only in its twentieth, and
+# a round left with a violation is not clean.
+top_eco_route = DETAILED_ROUTE_END_ITERATION=25
+top_slew_round = $(top_eco_route) ECO_SETUP_MARGIN=-1176 ECO_SLEW_RESIZE=1 ECO_SLEW_STEP=70
 top_last_slew_round = $(top_slew_round) ECO_SLEW_FRACTION=0.8
 #
 # A top round takes about two hours, most of it in its route, and four rounds
@@ -307,7 +311,7 @@ top-eco: top-route
 	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco1,$(top_results)/5_route,$(top_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco1)) && \
 	  $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco1) && \
 	  $(call eco_unless_clean,$(BUILD)/umber_rrs_eco1,$(BUILD)/umber_rrs_eco,\
-	    $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco2,$(BUILD)/umber_rrs_eco1/results/6_final) && \
+	    $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco2,$(BUILD)/umber_rrs_eco1/results/6_final,$(top_eco_route)) && \
 	    $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco2) && \
 	    $(call eco_unless_clean,$(BUILD)/umber_rrs_eco2,$(BUILD)/umber_rrs_eco,\
 	      $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco3,$(BUILD)/umber_rrs_eco2/results/6_final,$(top_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco3)) && \

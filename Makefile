@@ -306,6 +306,15 @@ top_eco_sources = $(call eco_sources,$(top_results)) flow/scripts/eco_vt.tcl flo
 eco_judge = $(1) $(call eco_folders,$(2)) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_judge.tcl RUN_LOG_NAME_STEM=6_eco_judge run
 # $(1) a judged round's folder, $(2) the stage's folder, $(3) the rounds after
 eco_unless_clean = if [ -f $(1)/results/eco_clean.txt ]; then rm -rf $(2) && mv $(1) $(2); else $(3); fi
+# the judge of one round's folder, for a record or its own bad case (the
+# slice's first round, which leaves misses for the second)
+ECO_JUDGE_FOLDER ?= $(BUILD)/umber_slice_eco
+.PHONY: slice-eco-judge top-eco-judge
+slice-eco-judge:
+	$(call eco_judge,$(slice_flow),$(ECO_JUDGE_FOLDER))
+top-eco-judge:
+	$(call eco_judge,$(top_flow),$(ECO_JUDGE_FOLDER))
+
 top-eco: top-route
 	$(call on_content_change,$(BUILD)/umber_rrs_eco.digest,$(top_eco_sources),umber_rrs: routed database,\
 	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco1,$(top_results)/5_route,$(top_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco1)) && \

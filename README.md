@@ -54,7 +54,7 @@ Figures below name their run (records in `runs/`). The slices' sign-off figures 
 
 - Neither top is signed off. The final top's sign-off run of r9 failed electrical on one pin, the input of a third-round chain buffer whose net the fourth round had read under 288 ps and left, and which the routes of its neighbours moved to 326.6 ps. Its drc, mutants and levels checks had not ended. The base top's fourth round had not ended. All of r9's databases were lost with the machine, and run r10 rebuilds both revisions from a clean clone; a stopped rebuild goes on from its build folder. Flat timing has not been run on the r9 tops. On r8's base top it failed on a setup path from slice 0 through the top back into slice 0 (-15.3 ps) and a hold path into slice 1 (-6.6 ps), because the slices' views carry no on-chip variation (listed in `signoff/pending`). Compare-revisions of the tops, `make handoff` for the tops and release 1.0 follow their sign-off.
 - The slices' Liberty views, written by OpenROAD's `write_timing_model`, leave the constraints' derates out and carry no slew limit, and their checks are single values at a zero input slew. The top's constraints set the slew limit at the slices' pins. Since commit a17b9ec each input's setup and hold check is raised by what the derates cost its worst path inside the slice (on the base slice of r10: 18.5 to 34.0 ps at SS, 11.8 to 24.0 ps at FF), which should bring the top's own timing of paths across a slice's edge to flat timing's. No top built with these views has been routed yet, so flat timing has not confirmed it.
-- Four ECO rounds take about 7 hours at 8 threads on the top, and the top's first detailed route about 3 hours, so `make signoff` cannot end within one working day of this machine.
+- Four ECO rounds take about 7 hours at 8 threads on the top, and the top's first detailed route about 3 hours, so `make signoff` cannot end within one working day of this machine. Since commit 3c09e1f the stage ends at the first clean round and the first route stops at its twelfth iteration, and since 4fcbac6 the first round leaves setup to the threshold voltage pass after its route. Neither change has run on a routed top yet, and the judge (`eco_judge.tcl`) has been run only as recorded in run r11.
 - Each ECO round's route moves the slice links' loop (`dsp_tag` to `dsp_ready`) and long nets' slew away from what the repair expected, because a resized driver's nets are routed again and the repair judges them by placement estimates, which read half the extracted slew on the long top nets of r8. The threshold voltage pass after the last route is exact but can only swap cells. The first two rounds still repair setup before their routes.
 - The tops' ECO databases of r8 and r9 were made by rounds run partly by hand with the Makefile's own macros (after stops, and into side folders that were then moved into place), and the stage digests were written to match. The records say which commit each round ran with. Both are lost, and r10 runs the stage as the Makefile gives it.
 - The base slice's slack at sign-off is thin (+1.5 ps setup, +2.8 ps hold). Flat timing of run r8 reads the clock gate path in slice 0 at -15.3 ps, where the slice alone passes, so the slice's margin does not cover the clock it gets at the top.
@@ -87,7 +87,7 @@ The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), 
 | `make slice-clocks`, `make top-clocks` | Insertion delay by group of sinks (registers, SRAMs and slices) at both corners. |
 | `make flat-timing` | Setup and hold across both levels in both modes, from the final netlists and per-corner parasitics that the two `signoff run`s wrote (run it after them). |
 | `make flat-timing-bad` | The flat timing check's own bad case: the top's parasitics without one net, which must fail. |
-| `make slice-eco`, `make top-eco` | Timing repair on a level's routed database, in `build/<level>_eco`, whose result the views, the top and sign-off take: two rounds on the slice, and on the top a third and a fourth that repair hold and slew before their routes (slew chains of at most 70 um, the fourth counting pins over 80% of the limit) and setup after them by threshold voltage alone. |
+| `make slice-eco`, `make top-eco` | Timing repair on a level's routed database, in `build/<level>_eco`, whose result the views, the top and sign-off take: two rounds on the slice. On the top, up to four rounds, ending at the first that is clean by its own extraction and route (`flow/scripts/eco_judge.tcl`): the first, third and fourth repair hold and slew before their routes (slew chains of at most 70 um, the fourth counting pins over 80% of the limit) and setup after them by threshold voltage alone, and the second repairs setup before its route. |
 | `make VARIANT=final ...` | Any target for the final revision, built in `build/final` with `UMBER_FINAL` defined and the base revision's pins. |
 | `make slice-grt`, `make top-grt` | A level through its clock tree and global route, where a change is judged before detailed routing. |
 | `make compare-revisions` | Outline, pins and macros of the two revisions' routed databases at both levels; `make compare-revisions-bad` is its own bad case. |

@@ -43,6 +43,17 @@ foreach corner $::env(CORNERS) {
     }
   }
 }
+# the counts below need the checks that report_check_types sets up (without
+# it the first count crashed, run r11), and the report goes into the log
+tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set violated [regexp -all -line {\(VIOLATED\)} $electrical]
+if {$violated != 0} {
+  puts $electrical
+}
+puts "eco_judge: $violated lines VIOLATED in report_check_types"
+if {$violated != 0} {
+  lappend misses "$violated electrical violations"
+}
 foreach {kind count} [list slew [sta::max_slew_violation_count] \
                         capacitance [sta::max_capacitance_violation_count] \
                         fanout [sta::max_fanout_violation_count]] {

@@ -314,4 +314,25 @@ Every run that decided something, newest last. Slack is the worst setup slack at
      - not ended
      - 3,243 base and 2,854 final hold buffers at the tree
      - not measured
-
+   * - r11
+     - 2eb36da, clean clone, with the top ECO changes up to 8fa574f pulled in before the tops were placed
+     - ``umber_slice``
+     - both revisions: GDS after the ECO stage; SIGNOFF PASS for base and final (27 checks each), r10's figures
+     - +1.5 base, +5.3 final (sign-off)
+     - 0
+     - +2.8 base, +6.1 final (sign-off)
+     - 0
+     - 0 (sign-off routing passes)
+     - 22,055 base and 23,853 final at synthesis
+     - not measured
+   * - r11
+     - as above
+     - ``umber_rrs``
+     - both: detailed route running at the landing (base 17,289 then 5,160 violations, final 17,830 in its first iteration)
+     - core_clk met at global route, as r10
+     - as r10
+     - as r10 at global route
+     - 0 both
+     - not ended
+     - 3,243 base and 2,854 final hold buffers at the tree, 71 and 149 at global route
+     - not measured

@@ -1,0 +1,47 @@
+r11: clean rebuild, and a top ECO stage that ends at its first clean round
+===========================================================================
+
+Run r10's build folder was lost with its machine, as r9's had been. This run rebuilds both revisions once more from a clean clone of commit 2eb36da at the Makefile's 8 threads a flow: ``make signoff VARIANT=base SIGNOFF_ARGS=--record`` started at 20:52, and the final revision's slice followed once the base slice was placed (21:06), by a script outside the repository that runs ``make slice-abstract VARIANT=final`` and then, once the base top is placed, ``make signoff VARIANT=final SIGNOFF_ARGS=--record``. The tops' netlists were synthesized beside the slices (``make top-synth`` for both revisions), since they need no slice view.
+
+Why the top's stage changed
+---------------------------
+
+A whole ``make signoff`` of one revision took about 15 hours in runs r7 to r10 at 8 threads: 2 h 40 min for the slice to its views, 1 h 15 min for the top to global route, about 3 hours for the top's detailed route and four ECO rounds of about 2 hours each, then the top's sign-off run. The machine's working day is 8 hours, and each of the last two started on a new machine with an empty build folder, so no top has reached its sign-off run since r9. Three changes, each from an earlier run's figures, shorten the top's part:
+
+- The ECO stage ends at the first round that is clean by its own extraction and route (commit 3c09e1f). ``flow/scripts/eco_judge.tcl`` reads the round's 6_final database with the parasitics that the round's last session extracted, once a corner before and after the constraints as ``parasitics.tcl`` does, and writes ``eco_clean.txt`` only if setup and hold slack are at least 1 ps at both corners, ``report_check_types`` lists no slew, capacitance or fanout violation, and the round's route report holds no violation. The Makefile then moves that round's folder to ``build/umber_rrs_eco`` and leaves the later rounds out.
+- The first round repairs hold and slew before its route and setup after it by threshold voltage alone, as the third and fourth rounds do (commit 4fcbac6). The routed tops of r7 read -50.5 ps setup; the threshold voltage pass of r9's third rounds took -54.1 ps and -10.5 ps to +5.1 and +7.9 ps without moving a wire; and each setup repair before a route had moved the slice link loop (``dsp_tag`` to ``dsp_ready``) by 77 to 170 ps. The round that repairs setup before its route is now the second, which runs only if the first is left short.
+- The top's first detailed route stops at its twelfth iteration (was 25), since r7's routes stood at two violations from the twelfth to the 25th at about 1.5 minutes an iteration and the ECO round's route cleared both. The ECO rounds' routes keep 25 iterations (commit b478a96), since r9's last round reached 0 only in its twentieth.
+
+The judge on the slice's rounds
+-------------------------------
+
+The judge's first run, on the base slice's first ECO round of this run, crashed in OpenSTA's slew violation count, which needs the checks that ``report_check_types`` sets up. With that report run first (commit 8fa574f) it read both of the slice's rounds (``make slice-eco-judge ECO_JUDGE_FOLDER=...``). The first round is its bad case: it must not be clean.
+
+.. code-block:: text
+
+   first round (umber_slice_eco1)            second round (umber_slice_eco)
+   eco_judge: slow setup -2.3 ps             eco_judge: slow setup 1.8 ps
+   eco_judge: slow hold 9.9 ps               eco_judge: slow hold 10.5 ps
+   eco_judge: fast setup 103.1 ps            eco_judge: fast setup 103.1 ps
+   eco_judge: fast hold 1.3 ps               eco_judge: fast hold 2.7 ps
+   eco_judge: 0 lines VIOLATED in            eco_judge: 0 lines VIOLATED in
+     report_check_types                        report_check_types
+   eco_judge: 0 pins over the slew limit     eco_judge: 0 pins over the slew limit
+   eco_judge: 0 routing violations in        eco_judge: 0 routing violations in
+     5_route_drc.rpt                           5_route_drc.rpt
+   eco_judge: not clean (slow setup          eco_judge: clean, the rounds after
+     -2.3 ps), the next round runs             this one are left out
+
+The second round's file ``eco_clean.txt`` was removed again afterwards, so that the slice's folder is as the Makefile made it. The slice's own stage keeps its two rounds: its sources, and with them its digest, are unchanged.
+
+Slices
+------
+
+The base slice repeated run r10 stage for stage: detailed route 13,241, 2,695, 2,302, ... violations; the ECO stage's first round read -17.1 ps setup at SS and -6.4 ps hold at FF by its own extraction and left -2.3 ps and +1.3 ps; the second round stopped once on DRT-1231 and was repeated by the stage, as in r6 and r10, and left +1.8 ps setup and +2.7 ps hold. One round of the slice took about 37 minutes (extraction 1, repair and route 30, final report and GDS 4, extraction 2).
+
+The base slice's whole sign-off run beside the top's flow ended with ``SIGNOFF PASS umber_slice-base: 27 passed``, with r6's and r10's figures (setup +1.531 ps, hold +2.834 ps, 22,055 cells at synthesis). Its ``--record`` wrote 18 figures to the clone's ``runs/signoff.csv``, equal to those committed, so the file is unchanged. The final slice's views were written at 00:11; its run (``make signoff VARIANT=final SIGNOFF_ARGS=--record``, beside its top's flow) ended with ``SIGNOFF PASS umber_slice-final: 27 passed`` (setup +5.252 ps, hold +6.129 ps, 23,853 cells), again r10's figures.
+
+Tops
+----
+
+The base top's detailed route began at 00:32, 42 minutes after the slice's views, with r10's tree and global route figures (3,243 hold buffers at the tree, no overflow). Its global route used 23.0% of M2, 12.2% of M3, 23.7% of M4, 6.8% of M5, 19.3% of M6 and 0.2% of M7 over the whole die, the slices' area included. The route's iterations repeat r10's: 17,289 violations in 24 min 32 s, 5,160 in 33 min 34 s. The final top's route began at about 01:07 and counted 17,830 in its first iteration (26 min 55 s). The two routes' peaks were 17.3 and 16.8 GB so far, beside the final slice's sign-off run.

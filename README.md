@@ -8,12 +8,14 @@ Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16
 
 | Level and revision | Sign-off | Run |
 | --- | --- | --- |
-| `umber_slice-base` | **SIGNOFF PASS** (whole run on a clean-clone build of commit 62d0a4b, 27 checks) | r10 |
+| `umber_slice-base` | **SIGNOFF PASS** (whole run on a clean-clone build of commit 2eb36da, 27 checks; the same on 62d0a4b in r10) | r11, r10 |
 | `umber_rrs-base` | not signed off: its r8 sign-off run failed electrical (16 pins over the slew limit, worst 365.6 ps against 320 ps at SS, and 169 slice pins that no check then saw) and levels; in r9 its third ECO round with the slew step left 71 pins over, and its fourth round had not ended when the machine was shut down | r8, r9 |
-| `umber_slice-final` | **SIGNOFF PASS** (whole run on a clean-clone build of commit 62d0a4b, 27 checks) | r10 |
+| `umber_slice-final` | **SIGNOFF PASS** (whole run on a clean-clone build of commit 2eb36da, 27 checks; the same on 62d0a4b in r10) | r11, r10 |
 | `umber_rrs-final` | not signed off: after its fourth ECO round its whole sign-off run passed 25 checks and failed electrical, on 1 pin over the slew limit (326.6 ps at SS); drc, mutants and levels had not ended when the machine was shut down | r9 |
 
-Neither revision is **signed off** as a whole, because neither top is. Run r9 (`runs/r9-top-slew-rounds.rst`) found that the slices' Liberty views carry no slew limit, so that 169 slice input pins of the base top were over 320 ps (up to 1.6 ns at SS) with no check failing. The top's constraints now set the limit for the whole design (commit b6daa78), and the ECO stage buffers the long nets over it in chains of at most 70 um towards each slice's pins, in a third and a fourth round (commit 62d0a4b). On the final top the fourth round met setup (+5.7 ps) and hold (+4.2 ps) by the flow's extraction, and its sign-off run passed slack, clocks, IR drop, routing, LVS, equivalence, the RTL comparison and the gate-level bench, and failed electrical on one chain buffer's input at 326.6 ps. The machine was then shut down, and run r9's build folder with every database of both tops was lost. Run r10 (`runs/r10-clean-rebuild.rst`) rebuilds both revisions from a clean clone of commit 62d0a4b, with the slices' views of commit a17b9ec, whose setup and hold checks carry the derates that OpenROAD's `write_timing_model` leaves out (about 22 ps at SS and 14 ps at FF for the median input). Both slices passed sign-off again in that build. With the new views both tops met timing at global route with no overflow, and at this landing the base top was in its detailed route and the final top stood at global route. The next steps are the tops' routes and four ECO rounds (about 10 hours a top at 8 threads), their sign-off runs and flat timing.
+Neither revision is **signed off** as a whole, because neither top is. Run r9 (`runs/r9-top-slew-rounds.rst`) found that the slices' Liberty views carry no slew limit, so that 169 slice input pins of the base top were over 320 ps (up to 1.6 ns at SS) with no check failing. The top's constraints now set the limit for the whole design (commit b6daa78), and the ECO stage buffers the long nets over it in chains of at most 70 um towards each slice's pins, in a third and a fourth round (commit 62d0a4b). On the final top the fourth round met setup (+5.7 ps) and hold (+4.2 ps) by the flow's extraction, and its sign-off run passed slack, clocks, IR drop, routing, LVS, equivalence, the RTL comparison and the gate-level bench, and failed electrical on one chain buffer's input at 326.6 ps. The machine was then shut down, and run r9's build folder with every database of both tops was lost. Run r10 (`runs/r10-clean-rebuild.rst`) rebuilds both revisions from a clean clone of commit 62d0a4b, with the slices' views of commit a17b9ec, whose setup and hold checks carry the derates that OpenROAD's `write_timing_model` leaves out (about 22 ps at SS and 14 ps at FF for the median input). Both slices passed sign-off again in that build, and with the new views both tops met timing at global route with no overflow; that machine too was replaced before the tops were routed. Run r11 (`runs/r11-eco-judge-rebuild.rst`) rebuilds both revisions again from a clean clone of commit 2eb36da, with the top ECO changes below pulled in before the tops were placed. Both slices give SIGNOFF PASS a third time with the same figures, and both tops were in their detailed routes at this landing.
+
+A whole `make signoff` of one revision took about 15 hours at 8 threads (slice to its views 3 hours, top to its route 40 minutes, the top's route about 3 hours, four ECO rounds of about 2 hours each, then the top's sign-off run), and this machine's working day is 8 hours, so no top can be signed off unless its build folder survives into a later session. Run r11's changes shorten the top's part: the ECO stage now ends at the first round that is clean by its own extraction and route (`flow/scripts/eco_judge.tcl`, commit 3c09e1f), its first round leaves setup to the threshold voltage pass after its route (commit 4fcbac6), and the top's first route stops at its twelfth iteration (commit 3c09e1f). If one round is enough, a revision needs about 9.5 hours from a clean checkout, still more than one working day. The judge was seen failing on the slice's first ECO round (-2.3 ps setup) and passing on its second; it has not run on a top.
 
 Since run r3 the RTL has three changes, each for a failing report or test: the crossbar loads its selects in the cycle after the grant (r3's setup miss of 91.4 ps at the top), the AHB unit drops a held transfer at every fabric reset (design review finding 14), and the slices' assertions start after 16 cycles of reset (r3's gate-level failures). The final revision (deadline-aware escalation) has its plan, a design review, a model, RTL behind `UMBER_FINAL` and bench runs, all passing. Its slice copies the base's pins and routes clean at 53.0% utilization against the specification's 55%.
 

@@ -45,3 +45,12 @@ Tops
 ----
 
 The base top's detailed route began at 00:32, 42 minutes after the slice's views, with r10's tree and global route figures (3,243 hold buffers at the tree, no overflow). Its global route used 23.0% of M2, 12.2% of M3, 23.7% of M4, 6.8% of M5, 19.3% of M6 and 0.2% of M7 over the whole die, the slices' area included. The route's iterations repeat r10's: 17,289 violations in 24 min 32 s, 5,160 in 33 min 34 s. The final top's route began at about 01:07 and counted 17,830 in its first iteration (26 min 55 s). The two routes' peaks were 17.3 and 16.8 GB so far, beside the final slice's sign-off run.
+
+At 02:29 the base top's route had counted 17,289, 5,160, 4,497, 769, 203, 52, 24, 15 and 15 violations in its first nine iterations, r10's sequence, and the final top's 17,830 and 4,902 in its first two. The routes, the tops' ECO stages with the changes above, their sign-off runs and flat timing had not ended at this landing; the session's end stops them.
+
+What was not run
+----------------
+
+- No top ECO round of the present sources has run, so the judge, the first round's threshold voltage setup repair and the shorter first route are untried on a top. Whether one round leaves a top clean is not known.
+- No top sign-off run, flat timing, top clock report, top scan shift simulation, compare-revisions of the tops or hand-off of the tops.
+

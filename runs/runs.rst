@@ -328,7 +328,7 @@ Every run that decided something, newest last. Slack is the worst setup slack at
    * - r11
      - as above
      - ``umber_rrs``
-     - both: detailed route running at the landing (base 17,289 then 5,160 violations, final 17,830 in its first iteration)
+     - both: detailed route running at the landing (base 17,289, 5,160, 4,497, 769, 203, 52, 24, 15, 15 in nine iterations; final 17,830 and 4,902)
      - core_clk met at global route, as r10
      - as r10
      - as r10 at global route

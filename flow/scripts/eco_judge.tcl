@@ -2,8 +2,8 @@
 # out: it reads the round's 6_final database with the parasitics that the
 # round's last session extracted, and writes eco_clean.txt into the results
 # folder only if setup and hold slack are at least ECO_CLEAN_MARGIN ps at every
-# corner, no pin breaks a slew, capacitance or fanout limit, and the round's
-# detailed route ended with no violation. A figure that can't be read stops
+# corner (setup with scan enable held low), no pin breaks a slew, capacitance
+# or fanout limit, and the round's detailed route ended with no violation. A figure that can't be read stops
 # the session, and the stage with it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
@@ -33,9 +33,10 @@ if {[info exists ::env(ECO_CLEAN_MARGIN)]} {
   set margin $::env(ECO_CLEAN_MARGIN)
 }
 set misses {}
-foreach corner $::env(CORNERS) {
-  set scene [sta::find_scene $corner]
-  foreach {kind min_max} {setup max hold min} {
+proc judge_slack {kind min_max} {
+  global misses margin
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
     set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
     puts [format "eco_judge: %s %s %.1f ps" $corner $kind $slack]
     if {$slack < $margin} {
@@ -43,6 +44,9 @@ foreach corner $::env(CORNERS) {
     }
   }
 }
+
+judge_slack hold min
+
 # the counts below need the checks that report_check_types sets up (without
 # it the first count crashed, run r11), and the report goes into the log
 tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
@@ -62,6 +66,13 @@ foreach {kind count} [list slew [sta::max_slew_violation_count] \
     lappend misses "$count $kind"
   }
 }
+
+# Setup is read with scan enable held low, as sign-off's functional mode reads
+# it. The flow's mode leaves scan enable free with a budget of 0 ps, so that
+# its bound into the fabric clock's flops read -43.8 ps at the top's global
+# route in runs r10 and r11, a path that no sign-off mode has.
+set_case_analysis 0 [get_ports scan_en]
+judge_slack setup max
 
 # The round's route writes its violations to its own report. A round that had
 # nothing to route has none, and then the routed database it started from

@@ -273,19 +273,20 @@ slice-eco: slice-route
 # On the top each round's route moved the slice links' loop (dsp_tag to
 # dsp_ready) by 77 to 170 ps from the repair's estimate (run r8), since a
 # resized driver on a link 100 to 170 um long has its net routed again and the
-# repair had judged it by a placement estimate. The third round therefore
+# repair had judged it by a placement estimate. A slew round therefore
 # repairs only hold and slew before its route (a setup margin of minus one
 # period), and setup after it by threshold voltage. Its slew repair upsizes
 # the drivers of pins over the limit by the extraction, which the estimate
-# read at half their slew, and buffers the wires that stay over. The top's
-# constraints are among its sources, since they set the slew limit at the
-# slices' pins. A fourth round repeats the third on its routed result, since
-# the buffers' own wires were judged by placement estimates before the route
-# (run r9: 26 pins over the limit on the final top after the third round).
-# The fourth round counts a pin over 80% of the limit, since the routes of its
+# read at half their slew, and buffers the wires that stay over or that are
+# long. The top's constraints are among its sources, since they set the slew
+# limit at the slices' pins. Each slew round after the first works on the
+# routed result of the one before, since the buffers' own wires were judged by
+# placement estimates before the route (run r9: 26 pins over the limit on the
+# final top after its first slew round).
+# The last round counts a pin over 80% of the limit, since the routes of its
 # neighbours moved a net of the final top of r9 from under 288 ps to 326.6 ps.
 # The rounds' routes keep 25 iterations, where the top's first route stops at
-# 12: the final top's fourth round of r9 reached 0 only in its twentieth, and
+# 12: the final top's last round of r9 reached 0 only in its twentieth, and
 # a round left with a violation is not clean.
 top_eco_route = DETAILED_ROUTE_END_ITERATION=25
 top_slew_round = $(top_eco_route) ECO_SETUP_MARGIN=-1176 ECO_SLEW_RESIZE=1 ECO_SLEW_STEP=70
@@ -295,12 +296,16 @@ top_last_slew_round = $(top_slew_round) ECO_SLEW_FRACTION=0.8
 # with the route before them do not fit in one working day of the machine. A
 # round whose result is clean by its own extraction and route (eco_judge.tcl)
 # therefore ends the stage: its folder becomes the stage's, and the rounds
-# after it are left out. The first round is a slew round too, with setup left
+# after it are left out. The first round is a slew round, with setup left
 # to the threshold voltage pass after its route: the routed tops of run r7 read
 # -50.5 ps setup, and that pass took the third rounds of r9 from -54.1 and
 # -10.5 ps to +5.1 and +7.9 ps without moving a wire, while the setup repair
-# before a route had moved dsp_ready by up to 170 ps. A second round that
-# repairs setup before its route runs only if the first is left short.
+# before a route had moved dsp_ready by up to 170 ps. The round that repairs
+# setup before its route is the third. Both first rounds of run r11 met setup
+# after the threshold voltage pass (final +7.7 ps, base +20.3 ps) and missed
+# slew (4 and 11 pins), hold (-52.2 ps on the base top, behind a clock buffer
+# that the round had copied) or one route violation, so the second round is a
+# slew round too.
 top_eco_sources = $(call eco_sources,$(top_results)) flow/scripts/eco_vt.tcl flow/scripts/eco_judge.tcl $(TOP_SDC)
 # $(1) the level's flow command, $(2) the round's folder
 eco_judge = $(1) $(call eco_folders,$(2)) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_judge.tcl RUN_LOG_NAME_STEM=6_eco_judge run
@@ -320,10 +325,10 @@ top-eco: top-route
 	  $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco1,$(top_results)/5_route,$(top_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco1)) && \
 	  $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco1) && \
 	  $(call eco_unless_clean,$(BUILD)/umber_rrs_eco1,$(BUILD)/umber_rrs_eco,\
-	    $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco2,$(BUILD)/umber_rrs_eco1/results/6_final,$(top_eco_route)) && \
+	    $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco2,$(BUILD)/umber_rrs_eco1/results/6_final,$(top_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco2)) && \
 	    $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco2) && \
 	    $(call eco_unless_clean,$(BUILD)/umber_rrs_eco2,$(BUILD)/umber_rrs_eco,\
-	      $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco3,$(BUILD)/umber_rrs_eco2/results/6_final,$(top_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco3)) && \
+	      $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco3,$(BUILD)/umber_rrs_eco2/results/6_final,$(top_eco_route)) && \
 	      $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco3) && \
 	      $(call eco_unless_clean,$(BUILD)/umber_rrs_eco3,$(BUILD)/umber_rrs_eco,\
 	        $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco,$(BUILD)/umber_rrs_eco3/results/6_final,$(top_last_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco))))))

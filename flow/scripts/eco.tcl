@@ -303,6 +303,32 @@ if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
   set slew_threshold [expr {$slew_fraction * $slew_limit}]
   set over_nets [slew_over_pins $slew_threshold]
   puts "eco: slew limit $slew_limit ps, [dict size $over_nets] nets with pins over $slew_threshold ps by the extraction"
+
+  # A pin over the threshold that stands more than ECO_SLEW_STEP um from its
+  # driver gets a chain below even where a larger driver brings it under on
+  # its old wire, because the route that follows gives the resized driver's
+  # net a new wire. Every pin left over the limit after the first rounds of
+  # run r11 (4 on the final top, 11 on the base top) was on such a net, its
+  # driver resized from BUFx3 to BUFx16f and its loads 110 to 200 um away, and
+  # read 322 to 352 ps after the route.
+  set dbu [$block getDbUnitsPerMicron]
+  set far_pins [dict create]
+  dict for {net_name pins} $over_nets {
+    lassign [net_driver $net_name] kind driver
+    if {$kind eq "pin"} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok driver_x driver_y
+    } elseif {$kind eq "port"} {
+      lassign [load_place $driver 1] driver_x driver_y
+    } else {
+      continue
+    }
+    foreach pin $pins {
+      lassign [load_place $pin [dict exists $slew_ports [get_full_name $pin]]] x y
+      if {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu > $::env(ECO_SLEW_STEP)} {
+        dict lappend far_pins $net_name [get_full_name $pin]
+      }
+    }
+  }
   set drivers [dict create]
   dict for {net_name pins} $over_nets {
     lassign [net_driver $net_name] kind pin
@@ -353,6 +379,30 @@ if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
   }
   set over_nets [slew_over_pins $slew_threshold]
   puts "eco: $slew_resized drivers resized for slew, [dict size $over_nets] nets still with pins over $slew_threshold ps with their extracted wires"
+  set far_added 0
+  dict for {net_name pins} $far_pins {
+    set listed {}
+    if {[dict exists $over_nets $net_name]} {
+      foreach pin [dict get $over_nets $net_name] {
+        lappend listed [get_full_name $pin]
+      }
+    }
+    # by name, since a resized cell's pins are made anew
+    foreach name $pins {
+      if {[lsearch -exact $listed $name] >= 0} {
+        continue
+      }
+      set pattern [string map {[ \\[ ] \\]} $name]
+      if {[dict exists $slew_ports $name]} {
+        set pin [get_ports $pattern]
+      } else {
+        set pin [get_pins $pattern]
+      }
+      dict lappend over_nets $net_name $pin
+      incr far_added
+    }
+  }
+  puts "eco: $far_added pins more than $::env(ECO_SLEW_STEP) um from their driver take a chain although resized under $slew_threshold ps"
 
   # A pin that stays over is on a wire too long for any driver. Its net's pins
   # over the limit are grouped by the slice or memory that they belong to, the
@@ -364,7 +414,6 @@ if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
   # buffer, and up to 478 ps beyond 125 um (14,477 loads read). A buffer that
   # would stand over a slice or a memory moves to just above it, into the band
   # of top-level rows.
-  set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set blocks {}
   foreach inst [$block getInsts] {

@@ -48,9 +48,54 @@ The base top's detailed route began at 00:32, 42 minutes after the slice's views
 
 At 02:29 the base top's route had counted 17,289, 5,160, 4,497, 769, 203, 52, 24, 15 and 15 violations in its first nine iterations, r10's sequence, and the final top's 17,830 and 4,902 in its first two. The routes, the tops' ECO stages with the changes above, their sign-off runs and flat timing had not ended at this landing; the session's end stops them.
 
+Second working day
+------------------
+
+The machine and its build folder survived into the next working day, so the run went on from the tops' global routes, whose detailed routes had been stopped with the session. A dry run of ``make -n signoff`` was used to see what the Makefile would do next. Because the recipe calls ``make``, GNU make ran its shell line, which started the base slice's sign-off run and emptied that run's folder, and the run was stopped. The base slice's sign-off run was then repeated beside the base top's flow (``make signoff VARIANT=base SIGNOFF_ARGS=--record``, from 03:18). It ended ``SIGNOFF PASS umber_slice-base: 27 passed`` with the same figures, and its ``--record`` left ``runs/signoff.csv`` unchanged. The final top went on through ``make top-eco VARIANT=final``, since its slice's sign-off run had already passed on the same sources.
+
+Both routes were started again from ``5_1_grt.odb`` and repeated the first day's counts as far as those had gone:
+
+.. code-block:: text
+
+   base   17289 5160 4497 769 203 52 24 15 15 5 4 4 4   2 h 35 min, peak 17.2 GB, 4 spacing violations
+   final  17830 4902 4707 537 130 23 6 6 2 2 2 2       2 h 04 min, peak 19.0 GB, 2 violations
+
+The flow's report of each routed top (its own mode, with scan enable left free) reads the worst setup path from ``scan_en`` into the fabric's flip-flops (base ``u_ahb.ahb_hrdata[10]`` at -35.4 ps, final ``u_ahb.request_address[1]`` at -39.2 ps). That is the bound on scan enable at a 0 ps budget, a path that neither of sign-off's modes has. The judge would have read it as a setup miss on any round that the threshold voltage pass leaves it on, so ``eco_judge.tcl`` now reads setup with scan enable held low, as sign-off's functional mode does (commit 5acf3d2). Hold, slew, capacitance and fanout are read as before, in the flow's mode. On the slice's two rounds the judge gave the figures above again, not clean at -2.3 ps and clean at +1.8 ps.
+
+First ECO round on the tops
+---------------------------
+
+Both tops ran the first round of commit 4fcbac6 as the Makefile gives it. Hold and slew were repaired before the route and setup after it by threshold voltage, and the judge then read the result:
+
+.. code-block:: text
+
+   final: eco: 38 drivers resized for slew, 23 nets still with pins over 288.0 ps with their extracted wires
+          [INFO RSZ-0032] Inserted 235 hold buffers.       eco: 1025 nets to route
+          route 4438 379 251 9 3 3 1 ... 1 (25 iterations)
+          eco_vt: 47 cells swapped for setup, setup 7.7 ps, hold 1.7 ps
+          eco_judge: not clean (4 electrical violations, 4 slew, 1 routing violations), the next round runs
+   base:  eco: 2 clock buffers added for 1 leaves
+          eco: 49 drivers resized for slew, 28 nets still with pins over 288.0 ps with their extracted wires
+          [INFO RSZ-0032] Inserted 154 hold buffers.       eco: 855 nets to route
+          route 6511 503 358 21 3 3 0
+          eco_vt: 40 cells swapped for setup, setup 20.3 ps, hold -52.2 ps
+          eco_judge: not clean (fast hold -52.2 ps, 11 electrical violations, 11 slew), the next round runs
+
+Setup was met on both tops after the threshold voltage pass, with the slice link loop in place, so the change of commit 4fcbac6 did what it was for. Neither round is clean. The causes were read from the rounds' databases:
+
+- Slew. Every pin left over the 320 ps limit (4 on the final top at 322 to 344 ps, 11 on the base top at 322 to 352 ps) is on a net whose driver the round had resized from BUFx3 to BUFx16f and whose loads stand 110 to 200 um away. The step judged the resized drivers on their old extracted wires, where they read under 288 ps, but the route gave those nets new wires. Ten of the base top's pins are loads of one net (``net7635``, 13 loads about 115 um west of its driver). The step now gives such a pin a chain as well, when it is more than ``ECO_SLEW_STEP`` (70 um) from its driver (commit 4a491a3). Its selection was run on a copy of the final top's round result up to the chains (``eco: 2 pins more than 70 um from their driver take a chain although resized under 288.0 ps``, 13 buffers in 10 chains), and the session was stopped before its route.
+- Base hold. The round's clock slew step copied the leaf buffer of the rebuild engine's skid registers (``clkbuf_4_12__f_u_rebuild.u_rebuilt_stage.skid_clock``, at x 454 um, with registers from x 318 to 380 um) into two copies beside the far registers, on the leaf's own input net. The copies then hang on about 150 um of that net, read 246 and 300 ps of input slew, and ``eco_clock_buffer_1`` takes 135.1 ps at FF. The hold repair had judged the copies by placement estimates, so the scan path from ``u_crossbar.g_soft[0].u_port.u_stage.out_data[68]`` to ``u_rebuild.u_rebuilt_stage.skid_data[127]/SI`` came out of the route at -52.2 ps (also -42.9 and -13.5 ps on two more). This is not fixed.
+- Final route. One M3 spacing violation between ``fail_record[20]`` and the obstruction of the ring at slice 2's north edge (295.09, 111.52 um) stood alone from the route's seventh count to its last.
+
+The second round of the stage as it then stood repairs setup before its route, which neither top needed. The Makefile's second top round is now a slew round too, and the setup round is the third (commit 4a491a3). Both stages were stopped in their second rounds at about 07:40, since no round could end before this landing. Their first rounds' folders (``umber_rrs_eco1``) stay in the build, but the stage starts again from its first round, because it writes its digest only at its end and ``eco.tcl`` has changed. The slice's ECO digest also covers ``eco.tcl``, so the slices' ECO stages run again too, although the new step runs only in the top's slew rounds.
+
+The final top's routed layout (before its ECO stage):
+
+.. image:: images/umber_rrs-final-r11-route.png
+
 What was not run
 ----------------
 
-- No top ECO round of the present sources has run, so the judge, the first round's threshold voltage setup repair and the shorter first route are untried on a top. Whether one round leaves a top clean is not known.
-- No top sign-off run, flat timing, top clock report, top scan shift simulation, compare-revisions of the tops or hand-off of the tops.
-
+- No top ECO stage reached a clean round, so no top sign-off run, flat timing, top clock report, top scan shift simulation, compare-revisions of the tops or hand-off of the tops has run.
+- The new slew chain rule ran only up to its chains on a copy of one database. Its route and effect are not known.
+- The rounds' judge figures are the flow's own extraction (OpenROAD's RC extraction with the platform's rules), not sign-off's.

@@ -326,13 +326,13 @@ Every run that decided something, newest last. Slack is the worst setup slack at
      - 22,055 base and 23,853 final at synthesis
      - not measured
    * - r11
-     - as above
+     - as above; second day with 5acf3d2 (judge)
      - ``umber_rrs``
-     - both: detailed route running at the landing (base 17,289, 5,160, 4,497, 769, 203, 52, 24, 15, 15 in nine iterations; final 17,830 and 4,902)
-     - core_clk met at global route, as r10
-     - as r10
-     - as r10 at global route
-     - 0 both
-     - not ended
-     - 3,243 base and 2,854 final hold buffers at the tree, 71 and 149 at global route
+     - both: detailed route to its twelfth iteration, then the first ECO round and its judge (not clean); the second rounds were stopped
+     - +20.3 base, +7.7 final after the round (flow's extraction, scan enable low)
+     - not read
+     - -52.2 base, +1.7 final after the round (flow's extraction)
+     - 0 both at global route
+     - route 4 base, 2 final; after the round 0 base, 1 final; slew 11 base, 4 final pins over 320 ps
+     - 3,243 base and 2,854 final hold buffers at the tree, 71 and 149 at global route, 154 and 235 in the round
      - not measured

@@ -89,6 +89,22 @@ Setup was met on both tops after the threshold voltage pass, with the slice link
 
 The second round of the stage as it then stood repairs setup before its route, which neither top needed. The Makefile's second top round is now a slew round too, and the setup round is the third (commit 4a491a3). Both stages were stopped in their second rounds at about 07:40, since no round could end before this landing. Their first rounds' folders (``umber_rrs_eco1``) stay in the build, but the stage starts again from its first round, because it writes its digest only at its end and ``eco.tcl`` has changed. The slice's ECO digest also covers ``eco.tcl``, so the slices' ECO stages run again too, although the new step runs only in the top's slew rounds.
 
+The new second round was then tried outside the Makefile, on copies of both first rounds' results, with the Makefile's slew round settings and commit 4a491a3's ``eco.tcl``, at 8 threads for the final top and 6 for the base top. Both trials were stopped in their routes at this landing, so their results are not known:
+
+.. code-block:: text
+
+   final: eco: 9 drivers resized for slew, 8 nets still with pins over 288.0 ps with their extracted wires
+          eco: 2 pins more than 70 um from their driver take a chain although resized under 288.0 ps
+          eco: 13 buffers in 10 chains inserted along long wires
+          [INFO RSZ-0032] Inserted 46 hold buffers.        eco: 232 nets to route
+          route 1498 after its first iteration (20 min), stopped in its second
+   base:  eco: 7 drivers resized for slew, 5 nets still with pins over 288.0 ps with their extracted wires
+          eco: 7 pins more than 70 um from their driver take a chain although resized under 288.0 ps
+          eco: 11 buffers in 8 chains inserted along long wires
+          [INFO RSZ-0046] Found 22 endpoints with hold violations.
+          [INFO RSZ-0032] Inserted 32 hold buffers.        (hold -52.2 ps, +5.0 ps by the estimates)
+          eco: 210 nets to route, stopped in its first iteration
+
 The final top's routed layout (before its ECO stage):
 
 .. image:: images/umber_rrs-final-r11-route.png

@@ -387,18 +387,21 @@ if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
         lappend listed [get_full_name $pin]
       }
     }
-    # by name, since a resized cell's pins are made anew
+    # by name among the net's pins, since a resized cell's pins are made
+    # anew, and a pattern fails on names that carry escaped brackets
+    set net [dict get $slew_nets $net_name]
+    set on_net [dict create]
+    foreach pin [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
+      dict set on_net [get_full_name $pin] $pin
+    }
     foreach name $pins {
       if {[lsearch -exact $listed $name] >= 0} {
         continue
       }
-      set pattern [string map {[ \\[ ] \\]} $name]
-      if {[dict exists $slew_ports $name]} {
-        set pin [get_ports $pattern]
-      } else {
-        set pin [get_pins $pattern]
+      if {![dict exists $on_net $name]} {
+        error "eco: pin $name is no longer on net $net_name"
       }
-      dict lappend over_nets $net_name $pin
+      dict lappend over_nets $net_name [dict get $on_net $name]
       incr far_added
     }
   }

@@ -336,3 +336,14 @@ Every run that decided something, newest last. Slack is the worst setup slack at
      - route 4 base, 2 final; after the round 0 base, 1 final; slew 11 base, 4 final pins over 320 ps
      - 3,243 base and 2,854 final hold buffers at the tree, 71 and 149 at global route, 154 and 235 in the round
      - not measured
+   * - r12
+     - 6cd1c46 on r11's routed tops
+     - ``umber_rrs``
+     - ECO stage from its first round: base clean at its third round, final at its second (judge); whole sign-off runs of both restarted at 14:36 after two stale pending rows were taken out
+     - +7.5 base, +7.2 final (flow's extraction); sign-off slack passes on both (first runs, stopped)
+     - not read
+     - +4.8 base, +4.6 final (flow's extraction)
+     - 0 both at global route
+     - 0 both after the stage; sign-off routing and lvs pass, electrical passes but for its stale pending row
+     - 154, 243 and 3 hold buffers in the base top's rounds, 235 and 119 in the final top's
+     - not measured

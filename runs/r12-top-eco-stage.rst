@@ -90,3 +90,32 @@ What was not run
 - Flat timing, compare-revisions of the tops and the tops' hand-off views, which need the tops' sign-off runs.
 - The slices' ECO stages with the committed ``eco.tcl`` (see above). The slices' sign-off runs of r11 stand.
 - The judge's figures are the flow's own extraction, not sign-off's. Sign-off's slack passed on both tops in the stopped runs.
+
+Whole sign-off runs
+-------------------
+
+The runs started again at 14:36 ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS umber_rrs-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+     setup_slack_ns=0.000976 hold_slack_ns=0.005141 cell_area_um2=3429.4 power_mw=179.99
+   SIGNOFF PASS umber_rrs-final: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+     setup_slack_ns=0.0072 hold_slack_ns=0.005214
+
+Their ``--record`` renewed the tops' rows of ``runs/signoff.csv``. The project's checks that followed:
+
+.. code-block:: text
+
+   make flat-timing VARIANT=base    func slow: setup +11.2 ps, hold +10.5 ps   PASS
+                                    func fast: hold +2.8 ps                     PASS
+                                    shift slow and fast                         PASS
+   make flat-timing VARIANT=final   func slow: setup -3.1 ps                    FAIL
+                                    func fast, shift slow and fast              PASS (hold +5.2 ps at FF)
+   make compare-revisions           umber_slice: PASS, 760 pins, 6 macros
+                                    umber_rrs: PASS, 2826 pins, 6 macros
+   make handoff VARIANT=base        stopped in top-abstract: [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
+
+The final revision's flat miss is the slice link loop: from ``u_slice3/u_dispatch.main_entry[0]`` out of slice 3, through ``place7737`` and ``place7736`` (BUFx3, 85 and 101 ps) and the arbiter's compare, back into slice 3 and its clock gate ``u_dispatch.u_first_gate``. The top's own run, timed by the slice's views, passes the same loop. It was not repaired in this run.
+
+The hand-off's top views crashed in OpenROAD's ``write_timing_model`` on the top, whose instances include the slices as blocks. The cause was not looked into, and no hand-off view of either top was written.

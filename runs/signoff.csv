@@ -5,19 +5,40 @@ umber_rrs-base,bench_member_wait_under_traffic_cycles,1253
 umber_rrs-base,bench_port_turnaround_cycles,6
 umber_rrs-base,bench_sense_wait_under_traffic_cycles,6349
 umber_rrs-base,bench_soft_codeword_cycles,432
-umber_rrs-base,cell_area_um2,3346.87
+umber_rrs-base,cell_area_um2,3429.41
 umber_rrs-base,core_area_um2,86315
 umber_rrs-base,die_area_um2,87276.6
 umber_rrs-base,excepted_endpoints,738
 umber_rrs-base,exceptions,10
-umber_rrs-base,hold_slack_ns,0.004849
+umber_rrs-base,hold_slack_ns,0.005141
 umber_rrs-base,max_delays_ns,1.176
 umber_rrs-base,period_ns,1.176
-umber_rrs-base,power_mw,23.8159
-umber_rrs-base,setup_slack_ns,0.00758
+umber_rrs-base,power_mw,179.987
+umber_rrs-base,setup_slack_ns,0.000976
 umber_rrs-base,synth_cells,18365
-umber_rrs-base,timed_endpoints,20856
-umber_rrs-base,wire_length_um,422399
+umber_rrs-base,timed_endpoints,20854
+umber_rrs-base,wire_length_um,432850
+umber_rrs-final,bench_channel_hold_cycles,5
+umber_rrs-final,bench_cycles,62542
+umber_rrs-final,bench_member_wait_under_traffic_cycles,1572
+umber_rrs-final,bench_normal_wait_under_urgent_cycles,242
+umber_rrs-final,bench_port_turnaround_cycles,6
+umber_rrs-final,bench_sense_wait_under_traffic_cycles,6921
+umber_rrs-final,bench_soft_codeword_cycles,432
+umber_rrs-final,bench_urgent_rebuild_wait_cycles,2030
+umber_rrs-final,cell_area_um2,3457.03
+umber_rrs-final,core_area_um2,86315
+umber_rrs-final,die_area_um2,87276.6
+umber_rrs-final,excepted_endpoints,934
+umber_rrs-final,exceptions,10
+umber_rrs-final,hold_slack_ns,0.005214
+umber_rrs-final,max_delays_ns,1.176
+umber_rrs-final,period_ns,1.176
+umber_rrs-final,power_mw,182.169
+umber_rrs-final,setup_slack_ns,0.0072
+umber_rrs-final,synth_cells,19157
+umber_rrs-final,timed_endpoints,21086
+umber_rrs-final,wire_length_um,427507
 umber_slice-base,bench_channel_hold_cycles,5
 umber_slice-base,bench_cycles,66900
 umber_slice-base,bench_member_wait_under_traffic_cycles,1253

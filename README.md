@@ -9,11 +9,11 @@ Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16
 | Level and revision | Sign-off | Run |
 | --- | --- | --- |
 | `umber_slice-base` | **SIGNOFF PASS** (whole run on a clean-clone build of commit 2eb36da, 27 checks; the same on 62d0a4b in r10) | r11, r10 |
-| `umber_rrs-base` | not signed off yet: in r12 its ECO stage ended clean at its third round (setup +7.5 ps, hold +4.8 ps, no pin over the slew limit, no route violation, by the flow's extraction); its first sign-off run passed every check that had ended, slack included, and failed electrical only on a stale pending row; the whole run restarted with that row removed had not ended at this landing | r12 |
+| `umber_rrs-base` | **SIGNOFF PASS** (whole run on r11's routed top after the r12 ECO stage, flow of commit 6cd1c46, 28 checks; setup +0.98 ps, hold +5.1 ps); flat timing passes in both modes at SS and FF | r12 |
 | `umber_slice-final` | **SIGNOFF PASS** (whole run on a clean-clone build of commit 2eb36da, 27 checks; the same on 62d0a4b in r10) | r11, r10 |
-| `umber_rrs-final` | not signed off yet: in r12 its ECO stage ended clean at its second round (setup +7.2 ps, hold +4.6 ps, by the flow's extraction); its first sign-off run passed every check that had ended, slack included, and failed electrical only on a stale pending row; the whole run restarted with that row removed had not ended at this landing | r12 |
+| `umber_rrs-final` | **SIGNOFF PASS** (whole run on r11's routed top after the r12 ECO stage, flow of commit 6cd1c46, 28 checks; setup +7.2 ps, hold +5.2 ps); flat timing fails setup by 3.1 ps at SS in func on slice 3's link loop, the other three mode and corner pairs pass | r12 |
 
-Neither revision is **signed off** as a whole, because neither top is. Run r12 (`runs/r12-top-eco-stage.rst`) took both routed tops of r11 through their ECO stages to a clean round (base at its third, final at its second), and both tops' sign-off runs were running at this landing. Run r9 (`runs/r9-top-slew-rounds.rst`) found that the slices' Liberty views carry no slew limit, so that 169 slice input pins of the base top were over 320 ps (up to 1.6 ns at SS) with no check failing. The top's constraints now set the limit for the whole design (commit b6daa78), and the ECO stage buffers the long nets over it in chains of at most 70 um towards each slice's pins, in a third and a fourth round (commit 62d0a4b). On the final top the fourth round met setup (+5.7 ps) and hold (+4.2 ps) by the flow's extraction, and its sign-off run passed slack, clocks, IR drop, routing, LVS, equivalence, the RTL comparison and the gate-level bench, and failed electrical on one chain buffer's input at 326.6 ps. The machine was then shut down, and run r9's build folder with every database of both tops was lost. Run r10 (`runs/r10-clean-rebuild.rst`) rebuilds both revisions from a clean clone of commit 62d0a4b, with the slices' views of commit a17b9ec, whose setup and hold checks carry the derates that OpenROAD's `write_timing_model` leaves out (about 22 ps at SS and 14 ps at FF for the median input). Both slices passed sign-off again in that build, and with the new views both tops met timing at global route with no overflow; that machine too was replaced before the tops were routed. Run r11 (`runs/r11-eco-judge-rebuild.rst`) rebuilds both revisions again from a clean clone of commit 2eb36da, with the top ECO changes below pulled in before the tops were placed. Both slices give SIGNOFF PASS a third time with the same figures. On a second working day with the same build folder both tops were routed and took their first ECO round, which met setup on both and was not clean on either (slew on both, hold on the base top, one route violation on the final top).
+Every level of both revisions gives SIGNOFF PASS (run r12 for the tops, r11 for the slices). The base revision's project checks pass too; the final revision's flat timing does not. Run r12 (`runs/r12-top-eco-stage.rst`) took both routed tops of r11 through their ECO stages to a clean round (base at its third, final at its second), and the base top then gave SIGNOFF PASS on a whole run, with flat timing, the top scan shift and reset simulations and compare-revisions passing. The final top gave SIGNOFF PASS too, but its flat timing misses setup by 3.1 ps on slice 3's link loop, so the final revision's project checks do not all pass. The base revision's build is not a `make signoff` from a clean checkout: it is r11's clean-clone build, taken on through r12's ECO stage. Run r9 (`runs/r9-top-slew-rounds.rst`) found that the slices' Liberty views carry no slew limit, so that 169 slice input pins of the base top were over 320 ps (up to 1.6 ns at SS) with no check failing. The top's constraints now set the limit for the whole design (commit b6daa78), and the ECO stage buffers the long nets over it in chains of at most 70 um towards each slice's pins, in a third and a fourth round (commit 62d0a4b). On the final top the fourth round met setup (+5.7 ps) and hold (+4.2 ps) by the flow's extraction, and its sign-off run passed slack, clocks, IR drop, routing, LVS, equivalence, the RTL comparison and the gate-level bench, and failed electrical on one chain buffer's input at 326.6 ps. The machine was then shut down, and run r9's build folder with every database of both tops was lost. Run r10 (`runs/r10-clean-rebuild.rst`) rebuilds both revisions from a clean clone of commit 62d0a4b, with the slices' views of commit a17b9ec, whose setup and hold checks carry the derates that OpenROAD's `write_timing_model` leaves out (about 22 ps at SS and 14 ps at FF for the median input). Both slices passed sign-off again in that build, and with the new views both tops met timing at global route with no overflow; that machine too was replaced before the tops were routed. Run r11 (`runs/r11-eco-judge-rebuild.rst`) rebuilds both revisions again from a clean clone of commit 2eb36da, with the top ECO changes below pulled in before the tops were placed. Both slices give SIGNOFF PASS a third time with the same figures. On a second working day with the same build folder both tops were routed and took their first ECO round, which met setup on both and was not clean on either (slew on both, hold on the base top, one route violation on the final top).
 
 A whole `make signoff` of one revision took about 15 hours at 8 threads (slice to its views 3 hours, top to its route 40 minutes, the top's route about 3 hours, four ECO rounds of about 2 hours each, then the top's sign-off run), and this machine's working day is 8 hours, so no top can be signed off unless its build folder survives into a later session. Run r11's changes shorten the top's part: the ECO stage now ends at the first round that is clean by its own extraction and route (`flow/scripts/eco_judge.tcl`, commit 3c09e1f), its first round leaves setup to the threshold voltage pass after its route (commit 4fcbac6), and the top's first route stops at its twelfth iteration (commit 3c09e1f). If one round is enough, a revision needs about 9.5 hours from a clean checkout, still more than one working day. The judge was seen failing on the slice's first ECO round (-2.3 ps setup) and passing on its second, and it failed both tops' first rounds of r11 on their real misses. It reads setup with scan enable held low, as sign-off's functional mode does (commit 5acf3d2).
 
@@ -54,7 +54,7 @@ Figures below name their run (records in `runs/`). The slices' sign-off figures 
 
 ## Open items and known weaknesses
 
-- Neither top is signed off. In run r12 both tops' ECO stages ended clean, and their whole sign-off runs were started again at 14:36 after two stale pending rows (electrical, levels) were taken out; flat timing, compare-revisions and the tops' hand-off follow them. The slices' ECO stages were held as they were in r12 (`make -o slice-abstract -o slice-eco`), since the lines of `eco.tcl` changed since they ran are inside the top-only slew step, so their digests do not match the committed script and the next `make signoff` reruns them. The final top's sign-off run of r9 failed electrical on one pin, the input of a third-round chain buffer whose net the fourth round had read under 288 ps and left, and which the routes of its neighbours moved to 326.6 ps. Its drc, mutants and levels checks had not ended. The base top's fourth round had not ended. All of r9's databases were lost with the machine, and run r10 rebuilds both revisions from a clean clone; a stopped rebuild goes on from its build folder. Flat timing has not been run on the r9 tops. On r8's base top it failed on a setup path from slice 0 through the top back into slice 0 (-15.3 ps) and a hold path into slice 1 (-6.6 ps), because the slices' views carry no on-chip variation (listed in `signoff/pending`). Compare-revisions of the tops, `make handoff` for the tops and release 1.0 follow their sign-off.
+- The base top gives SIGNOFF PASS in run r12, with setup slack of only +0.98 ps at sign-off. The final top gives SIGNOFF PASS in the same run, but flat timing of the final revision reads -3.1 ps at SS in func on the loop from slice 3's `u_dispatch.main_entry[0]` through the top into its `dsp_ready` clock gate, where the top's own run passes by the slice's views (listed in `signoff/pending`). No release run from a clean checkout has been made, since one revision needs more than one working day of this machine. The slices' ECO stages were held as they were in r12 (`make -o slice-abstract -o slice-eco`), since the lines of `eco.tcl` changed since they ran are inside the top-only slew step, so their digests do not match the committed script and the next `make signoff` reruns them. The final top's sign-off run of r9 failed electrical on one pin, the input of a third-round chain buffer whose net the fourth round had read under 288 ps and left, and which the routes of its neighbours moved to 326.6 ps. Its drc, mutants and levels checks had not ended. The base top's fourth round had not ended. All of r9's databases were lost with the machine, and run r10 rebuilds both revisions from a clean clone; a stopped rebuild goes on from its build folder. Flat timing has not been run on the r9 tops. On r8's base top it failed on a setup path from slice 0 through the top back into slice 0 (-15.3 ps) and a hold path into slice 1 (-6.6 ps), because the slices' views carry no on-chip variation (listed in `signoff/pending`). Compare-revisions of the tops, `make handoff` for the tops and release 1.0 follow their sign-off.
 - The slices' Liberty views, written by OpenROAD's `write_timing_model`, leave the constraints' derates out and carry no slew limit, and their checks are single values at a zero input slew. The top's constraints set the slew limit at the slices' pins. Since commit a17b9ec each input's setup and hold check is raised by what the derates cost its worst path inside the slice (on the base slice of r10: 18.5 to 34.0 ps at SS, 11.8 to 24.0 ps at FF), which should bring the top's own timing of paths across a slice's edge to flat timing's. No top built with these views has been routed yet, so flat timing has not confirmed it.
 - Four ECO rounds take about 7 hours at 8 threads on the top, and the top's first detailed route about 3 hours, so `make signoff` cannot end within one working day of this machine. Since commit 3c09e1f the stage ends at the first clean round and the first route stops at its twelfth iteration, and since 4fcbac6 the first round leaves setup to the threshold voltage pass after its route. In run r11 the first round met setup on both tops but was clean on neither, so a top still needs at least two rounds. A stopped stage starts again from its first round, because its digest is written only at its end.
 - Each ECO round's route moves the slice links' loop (`dsp_tag` to `dsp_ready`) and long nets' slew away from what the repair expected, because a resized driver's nets are routed again and the repair judges them by placement estimates, which read half the extracted slew on the long top nets of r8. The threshold voltage pass after the last route is exact but can only swap cells. In r11 every pin left over the slew limit after the first round was on a long net whose driver that round had resized. Since commit 4a491a3 such a net also gets a chain, which has not yet been routed on a top.

@@ -3,7 +3,7 @@ Umber-RRS design review
 
 The plan was reviewed before any design work, from the requirements and the plan alone. Concrete cases were worked through it step by step and its budgets were recomputed, and only faults that could be shown with a failing case were reported. A second review of the plan, again with nothing run, gave findings 12 to 15, and each was then traced through the RTL. Each fix is now part of the Umber-RRS specification. The last column names the test or run that covers the finding. The testbench runs, the assertions and the models named for findings 1 to 14 pass in CI. Finding 15 is not visible at the top's ports, since the pins lie between the slices and the top and are held at 0 in the base revision, so only the netlist checks named can cover it. The four-state reset simulation passes.
 
-The layout checks named for findings 1, 10 and 11 were run on the base top after its third ECO round in run r8, with that round's extraction. The grant paths into slices 0 and 3 have more than 700 ps of slack at SS, the ready paths +8.4 ps (slice 0) and +24.5 ps (slice 3), and the link data from the slices into the port registers at least +52.1 ps (finding 1). Every port-skew item of sign-off's clocks check passes at SS, TT and FF (finding 10). The project's clock report places the top's registers between 680.3 and 783.4 ps at SS, 103 ps apart, with a mean of 720.1 ps. Sign-off IR drop with the bump sources is 1.15% on VDD and 0.95% on VSS against the top's 2.2% (finding 11). Flat timing across both levels, which leaves port paths to each level's sign-off, fails on a setup path inside slice 0 (-15.3 ps) and a hold path into slice 1 (-6.6 ps), so finding 10's flat check is not met. The final top is not yet in these figures, and the run record of r8 gives the rest.
+The layout checks named for findings 1, 10 and 11 were run on the base top after its third ECO round in run r8, with that round's extraction. The grant paths into slices 0 and 3 have more than 700 ps of slack at SS, the ready paths +8.4 ps (slice 0) and +24.5 ps (slice 3), and the link data from the slices into the port registers at least +52.1 ps (finding 1). Every port-skew item of sign-off's clocks check passes at SS, TT and FF (finding 10). The project's clock report places the top's registers between 680.3 and 783.4 ps at SS, 103 ps apart, with a mean of 720.1 ps. Sign-off IR drop with the bump sources is 1.15% on VDD and 0.95% on VSS against the top's 2.2% (finding 11). Flat timing across both levels, which leaves port paths to each level's sign-off, fails on a setup path inside slice 0 (-15.3 ps) and a hold path into slice 1 (-6.6 ps), so finding 10's flat check is not met. The final top is not yet in these figures, and the run record of r8 gives the rest. On the tops of run r12, after their ECO stages, the ready paths read +40.8 ps (slice 0) and +20.0 ps (slice 3) on the base top and +46.8 and +7.2 ps on the final top by the flow's extraction (``make top-link-paths REPORT_STAGE=6_final``), both tops' sign-off runs pass every port-skew item, and flat timing passes on the base revision and misses by 3.1 ps on the final revision's loop into slice 3's ``dsp_ready`` clock gate.
 
 .. list-table::
    :header-rows: 1

@@ -339,11 +339,11 @@ Every run that decided something, newest last. Slack is the worst setup slack at
    * - r12
      - 6cd1c46 on r11's routed tops
      - ``umber_rrs``
-     - ECO stage from its first round: base clean at its third round, final at its second (judge); whole sign-off runs of both restarted at 14:36 after two stale pending rows were taken out
-     - +7.5 base, +7.2 final (flow's extraction); sign-off slack passes on both (first runs, stopped)
+     - ECO stage from its first round: base clean at its third round, final at its second (judge); whole sign-off runs after two stale pending rows were taken out: SIGNOFF PASS for both tops
+     - +0.98 base, +7.2 final (sign-off)
      - not read
-     - +4.8 base, +4.6 final (flow's extraction)
+     - +5.1 base, +5.2 final (sign-off)
      - 0 both at global route
-     - 0 both after the stage; sign-off routing and lvs pass, electrical passes but for its stale pending row
+     - 0 both after the stage; 0 both (sign-off routing, drc and lvs pass)
      - 154, 243 and 3 hold buffers in the base top's rounds, 235 and 119 in the final top's
      - not measured

@@ -24,13 +24,13 @@ Figures below name their run (records in `runs/`). The slices' sign-off figures 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, slice | 850 MHz (1.176 ns) at SS, uncertainty 35 ps | worst setup +1.5 ps base, +5.3 ps final (sign-off) | r6 |
-| Core clock, top | as above | final: slack passes at every corner in both modes (sign-off), +5.7 ps by the flow's extraction; base: +7.6 ps (sign-off) after r8's third round | r9, r8 |
-| Hold at FF | no violation | slice +2.8 ps base, +6.1 ps final (sign-off); top +4.2 ps final by the flow's extraction, slack passes (sign-off); base +4.8 ps (sign-off) | r6, r9, r8 |
+| Core clock, top | as above | setup +0.98 ps base, +7.2 ps final (sign-off) | r12 |
+| Hold at FF | no violation | slice +2.8 ps base, +6.1 ps final (sign-off); top +5.1 ps base, +5.2 ps final (sign-off) | r6, r12 |
 | Hold buffers | (utilization) | slice 1,880 in r5 and r6 before the ECO stage's 107; top 2,570 at the tree, 52 at global route and 426 in the three ECO rounds (r7 and r8) | r6, r8 |
-| Flat timing across both levels | no violation | setup -15.3 ps at SS in func inside slice 0 (+1.5 ps in the slice alone); hold -6.6 ps at FF into slice 1 in both modes; port paths are left to each level's sign-off | r8 |
+| Flat timing across both levels | no violation | base passes in func and shift at SS and FF (setup +11.2 ps, hold +2.8 ps); final setup -3.1 ps at SS in func on slice 3's link loop, the other three pairs pass | r12 |
 | Port registers near the mean (design review finding 10) | within 5% of the period at every corner | slice 54.9 ps base, 49.9 ps final at SS against 58.8 (sign-off); top: every port-skew item passes (sign-off) | r6, r8 |
 | Clock slew | 60 ps at TT | slice 49.2 ps base, 49.9 ps final (sign-off); top passes (sign-off) | r6, r8 |
-| Signal slew | 320 ps | slice passes (sign-off); final top 1 pin over, 326.6 ps at SS (sign-off); base top 71 pins over after its third round with the slew step (flow's extraction) | r6, r9 |
+| Signal slew | 320 ps | slice passes (sign-off); both tops pass (sign-off electrical) | r6, r12 |
 | Fabric clock | 400 MHz, asynchronous | crossing bounded by set_max_delay 1.176 ns; port skew passes | r3 |
 | Modes | func and shift | both judged by sign-off at SS, TT and FF | r6, r3 |
 | Cells per slice | about 22,000 | 22,055 at synthesis; 25,364 routed and repaired (26,576 final) | r6 |
@@ -41,8 +41,8 @@ Figures below name their run (records in `runs/`). The slices' sign-off figures 
 | Channels between slices | at most 12 um | 10.03 um; 5.028 um between slice 3 and the accumulators | r4 |
 | SLVT share | at most 25% of cells | slice 13.7% base, 10.8% final; top 8.0% after the ECO stage | r6, r8 |
 | Routing layers | slice M1 to M6, top M7, power M8 and M9 | as set; no signal wire above them | r6, r3 |
-| Detailed routing | no violation | slice 0, both revisions (sign-off); top 0 (sign-off) | r6, r9 |
-| DRC and LVS | clean | slice pass, both revisions (sign-off); base top DRC passes on the 183 windows drawn (r8); LVS passes on both tops (sign-off), final top's DRC had not ended | r6, r8, r9 |
+| Detailed routing | no violation | slice 0, both revisions (sign-off); both tops 0 (sign-off routing) | r6, r12 |
+| DRC and LVS | clean | slice pass, both revisions (sign-off); both tops pass (sign-off drc and lvs) | r6, r12 |
 | Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.485% base, 0.485% final (sign-off); top 1.15% VDD, 0.95% VSS with the bump sources (sign-off) | r6, r8 |
 | Soft codeword at a decoder port | 432 cycles | 432 | bench |
 | Grant to first beat | at most 6 cycles | the RTL assertion holds in every bench run; port turnaround 6 cycles | bench |

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 17000
 
 [limits]
 ir_drop_pct = 2.2

@@ -8,11 +8,13 @@ module umber_ingest (
   input  logic [3:0]   ch_sop,
   input  logic [3:0]   ch_valid,
   output logic [3:0]   ch_ready,
+  input  logic [3:0]   ch_admit,
 
   // plane headers to the sequencer
   output logic         plane_start_valid,
   output logic [1:0]   plane_start_lane,
   output logic [31:0]  plane_start_header,
+  output logic         plane_start_credited,
   input  logic         plane_start_ready,
   input  logic         plane_start_drop,
   input  logic [2:0]   plane_start_buffer,
@@ -34,6 +36,7 @@ module umber_ingest (
 
   logic [3:0]            header_pending;
   logic [3:0][31:0]      header_word;
+  logic [3:0]            header_credited;
   logic [3:0]            header_answer;
 
   logic [3:0]            beat_full;
@@ -73,8 +76,10 @@ module umber_ingest (
       .ch_sop(ch_sop[lane]),
       .ch_valid(ch_valid[lane]),
       .ch_ready(ch_ready[lane]),
+      .ch_admit(ch_admit[lane]),
       .header_pending(header_pending[lane]),
       .header_word(header_word[lane]),
+      .header_credited(header_credited[lane]),
       .header_answer(header_answer[lane]),
       .header_drop(plane_start_drop),
       .header_buffer(plane_start_buffer),
@@ -114,6 +119,7 @@ module umber_ingest (
   end
 
   assign plane_start_header = header_word[plane_start_lane];
+  assign plane_start_credited = header_credited[plane_start_lane];
 
   // write arbitration picks a lane one cycle ahead and leaves out the bank
   // that dispatch is expected to read then. staging cancels the write if a

@@ -10,10 +10,12 @@ module umber_ingest_lane
   input  logic         ch_sop,
   input  logic         ch_valid,
   output logic         ch_ready,
+  input  logic         ch_admit,
 
   // header toward the sequencer
   output logic         header_pending,
   output logic [31:0]  header_word,
+  output logic         header_credited,
   input  logic         header_answer,
   input  logic         header_drop,
   input  logic [2:0]   header_buffer,
@@ -40,7 +42,9 @@ module umber_ingest_lane
   logic [31:0] word_data;
   logic        word_sop;
   logic        word_valid;
+  logic        word_credited;
   logic        ready_sent;
+  logic        admit_seen;
 
   logic [9:0]  word_count;
   logic [24:0] header_bits;
@@ -71,6 +75,7 @@ module umber_ingest_lane
     word_data <= ch_data;
     word_sop <= ch_sop;
     word_valid <= ch_valid;
+    word_credited <= admit_seen;
   end
 
   assign accept = word_valid & ready_sent;
@@ -120,6 +125,24 @@ module umber_ingest_lane
 
   assign header_pending = state == LANE_WAIT;
   assign header_word = {header_bits[24:22], 7'd0, header_bits[21:0]};
+
+  // a host header may use a credit only if the pulse was on ch_admit at an
+  // edge before the one that took the header, because the controller cannot
+  // have sent it against a pulse that it had not yet seen. the mark is taken
+  // with the word, so it covers the edges before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      admit_seen <= 1'b0;
+    else if (ch_admit)
+      admit_seen <= 1'b1;
+    else if (header_seen && word_data[31:29] == KIND_HOST && word_credited)
+      admit_seen <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_seen)
+      header_credited <= word_credited;
+  end
 
   // plane buffer rows, b * 36 is {b, b, 2'b00}
   always_ff @(posedge clk) begin

@@ -20,6 +20,7 @@ module umber_sequencer
   input  logic             plane_start_valid,
   input  logic [1:0]       plane_start_lane,
   input  logic [31:0]      plane_start_header,
+  input  logic             plane_start_credited,
   output logic             plane_start_ready,
   output logic             plane_start_drop,
   output logic [2:0]       plane_start_buffer,
@@ -340,7 +341,7 @@ module umber_sequencer
       header_match[b] = buffer_state[b] == BUFFER_WAITING
         && buffer_lane[b] == plane_start_lane
         && buffer_kind[b] == header_kind
-        && (header_kind == KIND_HOST || buffer_owner[b] == plane_start_header[7:0]);
+        && (header_kind == KIND_HOST ? plane_start_credited : buffer_owner[b] == plane_start_header[7:0]);
       if (header_match[b]) begin
         header_found = 1'b1;
         header_buffer = 3'(b);

@@ -86,6 +86,7 @@ module umber_slice
   logic         plane_start_valid;
   logic [1:0]   plane_start_lane;
   logic [31:0]  plane_start_header;
+  logic         plane_start_credited;
   logic         plane_start_ready;
   logic         plane_start_drop;
   logic [2:0]   plane_start_buffer;
@@ -247,9 +248,11 @@ module umber_slice
     .ch_sop(ch_sop),
     .ch_valid(ch_valid),
     .ch_ready(ch_ready),
+    .ch_admit(ch_admit),
     .plane_start_valid(plane_start_valid),
     .plane_start_lane(plane_start_lane),
     .plane_start_header(plane_start_header),
+    .plane_start_credited(plane_start_credited),
     .plane_start_ready(plane_start_ready),
     .plane_start_drop(plane_start_drop),
     .plane_start_buffer(plane_start_buffer),
@@ -373,6 +376,7 @@ module umber_slice
     .plane_start_valid(plane_start_valid),
     .plane_start_lane(plane_start_lane),
     .plane_start_header(plane_start_header),
+    .plane_start_credited(plane_start_credited),
     .plane_start_ready(plane_start_ready),
     .plane_start_drop(plane_start_drop),
     .plane_start_buffer(plane_start_buffer),

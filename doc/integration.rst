@@ -32,9 +32,9 @@ At power-up the sequence is:
 1. Start both clocks.
 2. Hold ``core_rst_n`` low with the rest of the core domain for at least 5 rising edges of ``core_clk``, and ``hresetn`` for at least 3 of ``hclk``, both from power-up. Every output is undefined until the edge that the interface document's Resets section gives for it (the 4th or 5th ``core_clk`` edge, the 3rd ``hclk`` edge), so the neighbouring blocks must be in reset with them.
 3. Release the two resets in either order.
-4. Read ``CORE_STATE`` until bit 0 is clear, write the retry table of every slice, then set ``ENABLE`` in ``CONTROL``.
+4. Read ``CORE_STATE`` until bit 0 is clear and write the retry table of every slice. ``ENABLE`` in ``CONTROL`` is set from reset, so credits are given from the end of the core reset, and the channel controllers must start no host read until the retry table has been written. The table is not reset, and a host read that fails its hard decode before it is written gets rereads with its power-up contents as offsets.
 
-After a core reset alone, software repeats step 4, because ``CONTROL`` returns to its reset value and a retry-table write in flight at the reset may or may not have taken effect.
+After a core reset alone, software repeats step 4 and the channel controllers again hold their host reads until the retry table has been written, because ``CONTROL`` returns to its reset value and a retry-table write in flight at the reset may or may not have taken effect.
 
 Port timing
 -----------

@@ -37,7 +37,7 @@ Each codeword goes through these steps, in order, and retires at the first succe
 1. The channel controller sends a host read plane. The block sends it as a hard codeword to a hard decoder port.
 2. While decoding fails and fewer than ``REREAD_STEPS`` rereads have been made, the block issues a reread command with the next step number (1, 2, ...) and the die's offsets from the retry table. The returned plane is sent as a hard codeword.
 3. After the last failed reread, the block issues a multi-sense command. The three returned planes are sent as one soft codeword to a soft decoder port.
-4. When soft decoding fails, the codeword is rebuilt from die parity. The rebuild engine reads the same die index and row on the other fifteen channels, XORs the fifteen planes and sends the result as a hard codeword from source 4, and beat for beat to the host buffer on ``rb_*``. The request waits in the slice's output register until the rebuild engine accepts it, and the slice entry is freed at that acceptance.
+4. When soft decoding fails, the codeword is rebuilt from die parity. The rebuild engine reads the same die index and row on the other fifteen channels, XORs the fifteen planes and sends the result as a hard codeword from source 4, and beat for beat to the host buffer on ``rb_*``. The request waits in the slice's output register until the rebuild engine accepts it. In the base revision the entry is freed when the request enters that register, which holds one request until the engine accepts it, and a request behind it keeps its entry until it moves in. The final revision frees the entry at the acceptance.
 
 A status from a decoder is the only event that moves a codeword on. An entry is never reused before the status of its last dispatch has returned.
 
@@ -93,9 +93,9 @@ A plane is a header word with ``ch_sop`` high followed by 576 data words with ``
      - entry number, or member identifier, copied from the command
      - 1 to 5
 
-Other bits are zero. A host read plane may start only against a credit. The block gives at most one credit at a time on a channel, and gives one only when ``ENABLE`` is set and it holds a free entry and a plane buffer for it. A credit is used by the next host header on that channel. A host plane sent without a credit is accepted and discarded, and ``HOST_DROPPED`` of the slice counts it. Planes of kinds 1 to 5 answer commands that the block issued on ``rr_*`` of the same channel, and the block has their buffers reserved before it issues the command. Reread and member data are therefore never held behind host reads, and a full entry table does not stop a channel.
+Other bits are zero. A host read plane may start only against a credit. The block gives at most one credit at a time on a channel, and gives one only when ``ENABLE`` is set and it holds a free entry and a plane buffer for it. A credit is used by the next host header on that channel. A host header taken at or before the rising edge at which ``ch_admit`` is high was sent without that credit. A host plane sent without a credit is accepted and discarded, and ``HOST_DROPPED`` of the slice counts it. Planes of kinds 1 to 5 answer commands that the block issued on ``rr_*`` of the same channel, and the block has their buffers reserved before it issues the command. Reread and member data are therefore never held behind host reads, and a full entry table does not stop a channel.
 
-``ch_ready`` may be low for up to 16 cycles in a row from a header to the plane's fourth data word, while the block looks up the plane's buffer. After that it may be low for up to 8 cycles in a row while the staging write port is taken, which happens only when the four channels of a slice together come near one word a cycle each. A plane is never held for an entry or a buffer, so a plane that has started always completes. A header of kinds 1 to 5 whose entry or member has no command outstanding on that channel is accepted and discarded, and counted in ``HOST_DROPPED``.
+``ch_ready`` may be low for up to 16 cycles in a row from a header to the plane's fourth data word, while the block looks up the plane's buffer. After that it may be low for up to 8 cycles in a row while the staging write port is taken, which happens only when the four channels of a slice together come near one word a cycle each. Both limits count the cycles in a row in which a word waits with ``ch_valid`` high and ``ch_ready`` low. A plane is never held for an entry or a buffer, so a plane that has started always completes. A header of kinds 1 to 5 whose entry or member has no command outstanding on that channel is accepted and discarded, and counted in ``HOST_DROPPED``.
 
 Reread commands
 ---------------
@@ -187,7 +187,7 @@ Decoder links
      - in
      - 1 when decoding succeeded.
 
-Ports 0 to 3 take hard codewords (144 beats) and ports 4 and 5 soft codewords (432 beats: beats 0 to 143 of the hard plane, then of the first soft plane, then of the second). A port carries one codeword at a time, with all its beats in order and ``dec_last`` on the final one. A hard codeword goes to the lowest-numbered idle hard port, and a soft codeword to port 4 before port 5. A decoder returns exactly one status for each codeword, after it has accepted the last beat, on the status input of the same port number.
+Ports 0 to 3 take hard codewords (144 beats) and ports 4 and 5 soft codewords (432 beats: beats 0 to 143 of the hard plane, then of the first soft plane, then of the second). A port carries one codeword at a time, with all its beats in order and ``dec_last`` on the final one. A hard codeword goes to the lowest-numbered idle hard port, and a soft codeword to port 4 before port 5. A port is idle from the edge at which its last beat is accepted, or up to two beats earlier while ``dec_ready`` is low. A decoder returns exactly one status for each codeword, after it has accepted the last beat, on the status input of the same port number, and in any order.
 
 With ``dec_ready`` held high, a codeword's beats arrive on consecutive cycles: a soft codeword spans 432 cycles from first to last beat. When a port accepts the last beat of a codeword while another codeword of its class is waiting and no other source requests that class, the next codeword's first beat is valid on that port no more than 8 cycles later. Inside, that is a grant-to-first-beat bound of 6 cycles, which an assertion in the RTL holds.
 
@@ -222,7 +222,7 @@ Rebuilt data
      - in
      - Beat accepted when both are high.
 
-The same beats go to a hard decoder port with tag ``{4, sequence}``, where the sequence counts rebuilds from zero after reset. Both outputs are fed from one read of the accumulator, so a low ready on either one stops both within two beats.
+The same beats go to a hard decoder port with tag ``{4, sequence}``, where the sequence counts rebuilds from zero after reset. Both outputs are fed from one read of the accumulator. A low ready on the decoder port stops ``rb_*`` within four beats, and a low ``rb_ready`` stops the decoder port within two.
 
 AHB-Lite
 --------
@@ -292,7 +292,7 @@ The port is an AHB-Lite slave of 32-bit words. A NONSEQ or SEQ transfer with ``a
      - RW
      - 0x0000_0102
      - core
-     - Bits [3:0] ``REREAD_STEPS``, the number of rereads before a multi-sense read (0 goes straight to it). Bit 8 ``ENABLE``: credits are given only while it is set.
+     - Bits [3:0] ``REREAD_STEPS``, the number of rereads before a multi-sense read (0 goes straight to it). Bit 8 ``ENABLE``: credits are given only while it is set. Other bits read as 0 and ignore writes.
    * - 0x0108
      - ``REBUILD_DONE``
      - RO
@@ -316,7 +316,7 @@ The port is an AHB-Lite slave of 32-bit words. A NONSEQ or SEQ transfer with ``a
      - RO
      - 0
      - core
-     - Statuses with source 5 to 7, or for the rebuild engine while it awaits none or another sequence, 16 bits.
+     - Statuses with source 5 to 7, or for the rebuild engine while it awaits none or another sequence, 16 bits. The engine awaits the status of sequence ``q`` from the grant of its rebuilt codeword, at most 6 cycles before that codeword's first beat at a hard port, until the status is taken.
    * - 0x0200 + 0x20s
      - ``ENTRIES_IN_USE``
      - RO
@@ -346,7 +346,7 @@ The port is an AHB-Lite slave of 32-bit words. A NONSEQ or SEQ transfer with ``a
      - RW
      - none
      - core
-     - Retry table of slice ``s``, die ``d = 16 lane + die``, bits [27:0]. SRAM, not reset.
+     - Retry table of slice ``s``, die ``d = 16 lane + die``, bits [27:0]. SRAM, not reset. Bits [31:28] read as 0 and ignore writes.
    * - 0x2000 + 0x800s + 8e + 4w
      - ``CONTEXT``
      - RO
@@ -397,7 +397,7 @@ Where requests meet
    * - Soft ports busy while hard codewords wait
      - Hard codewords are granted to idle hard ports. A waiting soft codeword does not hold back its slice's hard codewords.
    * - A rebuild request while a rebuild runs
-     - It waits. The engine runs one rebuild at a time, from acceptance until the status of the rebuilt codeword returns, and then takes the next request in round-robin order of slices.
+     - It waits. The engine runs one rebuild at a time, from acceptance until the status of the rebuilt codeword has returned and ``rb_*`` has taken its last beat, and then takes the next request in round-robin order of slices.
    * - ``ch_admit`` and host planes
      - One credit at a time on a channel. The block keeps the entry and buffer behind a credit until its plane has arrived.
    * - A plane buffer of a slice drains while a credit and a reread, multi-sense or member read of that slice all wait for one
@@ -438,7 +438,7 @@ A reset of one domain leaves the other running. Each domain stretches its intern
 
 **Power-up.** Every register starts at an arbitrary value, so every output is undefined from power-up until the edge in the table. Both resets must be low from power-up with both clocks running, ``core_rst_n`` at 5 or more rising edges of ``core_clk`` and ``hresetn`` at 3 or more of ``hclk``, because the crossing between the domains comes to rest only when both have been reset. The channel controllers, the decoder pool and the host buffer share ``core_rst_n``, and the AHB master shares ``hresetn``, so none of them acts on the undefined outputs. After the resets the block behaves as after a reset of each domain alone.
 
-**Core reset alone.** From the edges in the table every core port refuses transfers, and the ports stay so until the internal reset ends, between 16 and 32 cycles after ``core_rst_n`` rises. From then on the ports work normally. Every entry is free, ``CONTROL`` and the counters have their reset values, the failure log is empty and the rebuild sequence is 0. The retry table keeps its contents, and the context records are stale. Credits are given again on every channel. An AHB transfer to the core domain while it is in reset gets ERROR. A transfer already in flight when the core reset begins also gets ERROR. The fabric side sees the core reset begin and end through a synchroniser, up to 4 ``hclk`` cycles late, so a transfer in that window after the core ports have come back can still get ERROR. Software waits for ``CORE_STATE`` bit 0 to clear before its first access after a core reset. A register write so answered has no effect, but a retry-table write so answered may have been written, so software rewrites the retry table after a core reset.
+**Core reset alone.** ``core_rst_n`` must be low at 5 or more rising edges of ``core_clk``, as at power-up. From the edges in the table every core port refuses transfers, and the ports stay so until the internal reset ends, between 16 and 32 cycles after ``core_rst_n`` rises. From then on the ports work normally. Every entry is free, ``CONTROL`` and the counters have their reset values, the failure log is empty and the rebuild sequence is 0. The retry table keeps its contents, and the context records are stale. Credits are given again on every channel. An AHB transfer to the core domain while it is in reset gets ERROR. A transfer already in flight when the core reset begins also gets ERROR. The fabric side sees the core reset begin and end through a synchroniser, up to 4 ``hclk`` cycles late, so a transfer in that window after the core ports have come back can still get ERROR. Software waits for ``CORE_STATE`` bit 0 to clear before its first access after a core reset. A register write so answered has no effect, but a retry-table write so answered may have been written, so software rewrites the retry table after a core reset.
 
 **Fabric reset alone.** ``hresetn`` must be low at 3 or more consecutive rising edges of ``hclk``, counted from the first edge at which it meets setup, and the AHB master is reset with it. The AHB unit enters reset at the third edge, when ``hresetn`` has passed its two-flop synchroniser, and from then on the bus shows the values in the table for as long as ``hresetn`` is low. For up to 8 ``hclk`` cycles after ``hresetn`` rises the unit stays in reset. A transfer taken in that time is held with ``ahb_hreadyout`` low until the reset ends and is then performed normally, so an access in the first cycle after ``hresetn`` rises completes with its own data.
 

@@ -37,7 +37,7 @@ Entries
      - Rebuild request issue.
    * - ``REQUEST``
      - The rebuild request is on ``rbq_*``.
-     - ``rbq_ready``, which frees the entry.
+     - In the base revision the request's move into the slice's ``rbq_*`` output register, which the slice makes whenever that register is empty and which frees the entry. In the final revision ``rbq_ready``.
 
 Each entry also holds the number of rereads made (four bits) and whether its multi-sense read was made. A failed status moves an entry to ``WAIT_REREAD`` while fewer than ``cfg_steps`` rereads were made and no multi-sense read was made, to ``WAIT_SENSE`` when the multi-sense read is still to come, and to ``WAIT_REBUILD`` after it. ``cfg_steps`` is read when the status is processed, so a change of ``REREAD_STEPS`` applies to every later failure. A successful status frees the entry and increments ``retired_count``.
 
@@ -128,7 +128,7 @@ The tag of an entry is ``{0, slice_id, entry}``. A codeword moves through the se
 #. ``plane_done`` makes the plane a hard candidate. ``cand_take`` makes the entry ``OUT``.
 #. The status retires the entry, or queues it for a reread, the multi-sense read or a rebuild request.
 #. A reread or multi-sense command is built from the context record, with ``cmd_step`` one more than the rereads already made (zero for the multi-sense read). The record is written back with the new first buffer. The answer planes repeat steps 2 and 3, and a multi-sense read becomes a soft candidate when all three planes are done, whatever their order.
-#. A rebuild request carries the lane, die and row of the record on ``rbq_*``. The entry is freed in the cycle in which ``rbq_ready`` is seen.
+#. A rebuild request carries the lane, die and row of the record on ``rbq_*``. In the base revision the entry is freed when the slice's output register takes the request, which it does whenever it is empty, and the register holds the request until ``rbq_ready``. In the final revision the entry is freed in the cycle in which ``rbq_ready`` is seen.
 
 A member order (``rbm_valid``) marks a member read due on every lane whose ``rbm_skip`` bit is clear. Each is issued as soon as it has a buffer, with ``cmd_entry`` = ``0xF0`` + lane and the order's die and row. Its plane becomes a rebuild-class candidate. An order that arrives while members of the last order are still due is merged with them and replaces the die and row.
 

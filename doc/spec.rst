@@ -43,7 +43,7 @@ Staging buffers are reserved before data can arrive. The reread generator issues
 Rebuild
 ~~~~~~~
 
-A codeword whose soft decode fails is handed to the rebuild engine. The request waits in the slice's output register until the engine accepts it, and the slice entry is freed at that acceptance. The parity stripe is the same die index and row on all sixteen channels. The engine orders member reads on the fifteen other channels, takes their planes through the crossbar's rebuild output, and sends the XOR of the fifteen planes as a hard codeword from source 4. It runs one rebuild at a time, until the status of the rebuilt codeword returns.
+A codeword whose soft decode fails is handed to the rebuild engine. The request waits in the slice's output register until the engine accepts it. In the base revision the entry is freed when the request enters the slice's output register, which holds one request until the engine accepts it. The final revision frees the entry at the acceptance. The parity stripe is the same die index and row on all sixteen channels. The engine orders member reads on the fifteen other channels, takes their planes through the crossbar's rebuild output, and sends the XOR of the fifteen planes as a hard codeword from source 4. It runs one rebuild at a time, until the status of the rebuilt codeword has returned and ``rb_*`` has taken its last beat.
 
 Revisions
 ---------
@@ -341,7 +341,7 @@ Staging
 
 Staging holds seven plane buffers of 144 beats, 1,008 beats. Beat *i* of a buffer is in bank *i* mod 4, so a buffer takes 36 rows of every bank and the seven take 252 of the 256 rows. Two triples ping-pong soft codewords (one filling while the other drains) and the seventh buffer takes hard planes, so hard traffic on the other channels keeps flowing while two soft codewords are in flight.
 
-Every bank is a single-port SRAM. A dispatch reads one beat per cycle and walks the banks in order, and ingest writes at most one beat per cycle to another bank. A lane whose next beat falls in the bank being read waits a cycle in its spare beat, and a dispatch never stalls for a write. Four channels at 32 bits per cycle deliver at most one beat per cycle, which matches the write port and the link (128 bits at 850 MHz, 108.8 Gbit/s a slice). A soft codeword streams to its decoder in 432 cycles and a hard codeword in 144.
+Every bank is a single-port SRAM. A dispatch reads one beat per cycle and walks the banks in order, and ingest writes at most one beat per cycle to another bank. A lane whose next beat falls in the bank being read waits a cycle in its spare beat, and a dispatch never stalls for a write. Four channels at 32 bits per cycle deliver at most one beat per cycle, which matches the write port and the link (128 bits at 850 MHz, 108.8 Gbit/s a slice). One beat a cycle is the rate at which a codeword streams, so a soft codeword streams to its decoder in 432 cycles and a hard codeword in 144. A slice does not sustain it from its channels. With host reads at full rate on all sixteen channels, every decode successful, every decoder port always ready and each status returned 1 to 4 cycles after the codeword's last beat, a testbench run of 40,000 cycles measured 0.833 to 0.841 beats a cycle for each slice, because the credits held the channels to 13.4 words a cycle of 16. That run is not one of the testbench's own runs.
 
 Grant to first beat
 ~~~~~~~~~~~~~~~~~~~

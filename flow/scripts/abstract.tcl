@@ -39,11 +39,20 @@ foreach corner $::env(CORNERS) {
 # check is raised by what the derates cost its worst path inside the block,
 # read as the change of the port's slack with the derates taken away. The top
 # then reads a path across the edge as flat timing does. The inputs are
-# timed from the clock's source here, since a reference pin's latency would
-# be derated too.
+# timed from their own clock's source here, since a reference pin's latency
+# would be derated too.
 set inputs [all_inputs -no_clocks]
+set input_clocks {}
+foreach port $inputs {
+  set path [find_timing_paths -from $port -path_delay max]
+  if {[llength $path] > 0 && [get_property $path startpoint_clock] ne ""} {
+    lappend input_clocks $port [get_property $path startpoint_clock]
+  }
+}
 unset_input_delay $inputs
-set_input_delay 0 -clock [get_clocks core_clk] $inputs
+foreach {port clock} $input_clocks {
+  set_input_delay 0 -clock $clock $port
+}
 set ports {}
 foreach port $inputs {
   lappend ports [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]

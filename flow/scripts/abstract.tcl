@@ -44,9 +44,12 @@ foreach corner $::env(CORNERS) {
 set inputs [all_inputs -no_clocks]
 set input_clocks {}
 foreach port $inputs {
-  set path [find_timing_paths -from $port -path_delay max]
-  if {[llength $path] > 0 && [get_property $path startpoint_clock] ne ""} {
-    lappend input_clocks $port [get_property $path startpoint_clock]
+  foreach path [find_timing_paths -from $port -path_delay max] {
+    set clock [get_property $path startpoint_clock]
+    if {$clock ne ""} {
+      lappend input_clocks $port $clock
+      break
+    }
   }
 }
 unset_input_delay $inputs

@@ -624,7 +624,7 @@ Ageing
 
 A codeword's age is the number of ticks since the block accepted the header of its host read plane, counted in its slice, up to 14. At 14 the codeword has expired. A slice applies a tick to its entries eight at a time, one group a cycle, so a tick reaches a codeword's age up to 11 cycles after it, ticks less than 12 cycles apart count once, and a tick up to 9 cycles before the header can count. A codeword therefore expires between 13 tick periods less 9 cycles and 14 tick periods plus 12 cycles after its header. With ``TICK_PERIOD`` at 12 or less it expires 158 to 169 cycles after its header. A change of ``TICK_PERIOD`` applies to the ticks after it, and a codeword ages no further while the tick is stopped. An expired codeword stays expired when the tick is stopped or changed.
 
-An expired codeword is rebuilt exactly once, in the way given under Normal operation for a failed soft decode: member reads on the other fifteen channels, the rebuilt codeword at a hard port with tag ``{4, sequence}``, and the same beats on ``rb_*`` with the codeword's tag. No reread or multi-sense command is issued for it after the cycle in which it expires, except one that answers a failed status taken before that cycle. Its entry stays in use, and counts in ``ENTRIES_IN_USE``, until the rebuild engine accepts its request, as for any rebuild. When the codeword still has a read in flight, planes staged or streaming, or a decoder status outstanding as its request appears on ``rbq_*``, the entry instead stays in use until the status of the dispatch that carries those planes is taken, whether that comes before or after the acceptance.
+An expired codeword is rebuilt exactly once, in the way given under Normal operation for a failed soft decode: member reads on the other fifteen channels, the rebuilt codeword at a hard port with tag ``{4, sequence}``, and the same beats on ``rb_*`` with the codeword's tag. No reread or multi-sense command is issued for it after the cycle in which it expires, except one that answers a failed status taken before that cycle. While ``rbq_*`` of its slice is free and the slice has no other rebuild waiting, its request appears on ``rbq_*`` at most 16 cycles after it expires, one cycle later for each cycle from the 13th on in which the slice takes a plane header, writes a host record, issues a command or reads ``CONTEXT``. With the rebuild engine idle and no other slice's request in the same cycle, the member commands appear on ``rr_*`` 10 to 16 cycles after the request (26 to 32 cycles after expiry when the request was not delayed), one every two cycles in each slice in lane order, while ``rr_ready`` is high and every slice has an empty plane buffer for each of its members. A slice whose four lanes hold credits has three, and its fourth member waits for a buffer to drain. Its entry stays in use, and counts in ``ENTRIES_IN_USE``, until the rebuild engine accepts its request, as for any rebuild. When the codeword still has a read in flight, planes staged or streaming, or a decoder status outstanding as its request appears on ``rbq_*``, the entry instead stays in use until the status of the dispatch that carries those planes is taken, whether that comes before or after the acceptance.
 
 A rebuild is urgent when its codeword had expired by the cycle in which the slice made its request on ``rbq_*``. Its member planes leave each slice ahead of that slice's waiting soft and hard codewords, and the rebuilt codeword takes the next idle hard port ahead of every waiting hard codeword of the slices. Between urgent requests the arbiter keeps its own round-robin order, and between normal requests the order of the base revision, which urgent grants do not move. The rebuild engine takes rebuild requests in round-robin order of slices, urgent or not.
 

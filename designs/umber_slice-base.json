@@ -65,7 +65,7 @@
       "+test=ahb",
       "+test=soft_busy",
       "+test=table_full",
-      "+test=status_edge"
+      "+test=status_edge,credit_edge"
     ]
   },
   "spec": "doc/spec.rst",

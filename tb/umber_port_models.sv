@@ -52,6 +52,12 @@ package umber_port_models_pkg;
     longint credit_cycle;
     int host_delay;
 
+    // a plane whose header is to be taken at a chosen edge, credit or not
+    plane_record placed;
+    longint placed_cycle;
+    int placed_after_admit;
+    bit current_placed;
+
     function new(int index);
       channel = index;
       random = new(64'(index) * 64'h1234_5678_9abc + 17);
@@ -100,6 +106,10 @@ package umber_port_models_pkg;
       host_delay = 0;
       host_issued = 0;
       issue_serial = 0;
+      placed = null;
+      placed_cycle = NEVER;
+      placed_after_admit = 0;
+      current_placed = 0;
     endfunction
 
     function bit idle();
@@ -144,6 +154,8 @@ package umber_port_models_pkg;
           current.header_cycle = core_cycle;
           if (current_stray)
             model.stray_header(current);
+          else if (current_placed && current.kind == KIND_HOST && model.credits[channel] == 0)
+            drop_placed();
           else if (current.kind == KIND_HOST) begin
             model.credits[channel]--;
             host_issued = 0;
@@ -158,6 +170,7 @@ package umber_port_models_pkg;
         word_index++;
         if (word_index > WORDS_PER_PLANE) begin
           current = null;
+          current_placed = 0;
           planes_sent++;
         end
       end
@@ -195,9 +208,20 @@ package umber_port_models_pkg;
           report_error($sformatf("channel %0d given a second credit before its first was used", channel));
         if (!model.enable && core_cycle > model.control_cycle + 64)
           report_error($sformatf("channel %0d given a credit while ENABLE is clear", channel));
+        if (placed != null && placed_after_admit > 0)
+          placed_cycle = core_cycle + placed_after_admit;
       end
 
       // next plane
+      if (placed != null && current == null && core_cycle + 1 >= placed_cycle) begin
+        current = placed;
+        placed = null;
+        current_stray = current.kind != KIND_HOST;
+        current_placed = 1;
+        word_index = 0;
+        plane_presented = 0;
+        hold_run = 0;
+      end
       if (completion_order)
         issue_host();
       if (current == null)
@@ -325,6 +349,25 @@ package umber_port_models_pkg;
 
     function void add_host(codeword_record codeword);
       host_queue.push_back(codeword);
+    endfunction
+
+    // the header is offered in the cycle before the given edge, or before the edge after_admit cycles past
+    // the next pulse
+    function void place(plane_record plane, longint cycle, int after_admit);
+      placed = plane;
+      placed_cycle = after_admit > 0 ? NEVER : cycle;
+      placed_after_admit = after_admit;
+    endfunction
+
+    // a host header taken at or before the edge of the pulse was sent without that credit
+    function void drop_placed();
+      model.stray_header(current);
+      if (current.codeword != null) begin
+        current.codeword.planes[0] = current;
+        current.codeword.header_cycle = core_cycle;
+        current.codeword.stage = CW_DONE;
+        model.remove_live(current.codeword);
+      end
     endfunction
 
     function void add_stray(int kind, int field);

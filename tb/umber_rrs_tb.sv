@@ -2202,6 +2202,269 @@ module umber_rrs_tb;
     wait_drain(8000);
   endtask
 
+  // a plane's first beat at any decoder port, with the port and tag that carried it
+  plane_record watched_plane;
+  longint watched_cycle;
+  int watched_port;
+  logic [10:0] watched_tag;
+
+  always @(posedge core_clk)
+    if (watched_plane != null && watched_cycle == NEVER)
+      for (int port = 0; port < DECODER_PORTS; port++)
+        if (watched_cycle == NEVER && dec_valid[port] && dec_data[128*port +: 128] == plane_beat(watched_plane.seed, 0)) begin
+          watched_cycle = core_cycle;
+          watched_port = port;
+          watched_tag = dec_tag[11*port +: 11];
+        end
+
+  function automatic bit release_held(logic [10:0] tag, longint cycle);
+    foreach (decoders[port])
+      if (decoders[port].release_tag(tag, cycle))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string edge_text(int offset);
+    return $sformatf("P%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // slice 0 has every entry in use, lanes 1 to 3 hold unused credits and lane 0 none. each trial returns the
+  // held status of one entry, and channel 0 sends a host plane whose header is taken near edge P, the edge at
+  // which ch_admit of the following credit is high. the next plane goes against that credit
+  task automatic test_credit_edge();
+    localparam int SCAN_CYCLES = TRACKED_CODEWORDS / 8;
+    codeword_record filling[$];
+    codeword_record holder;
+    codeword_record second;
+    bit order_saved[4];
+    longint origin;
+    longint stop;
+    int delay;
+    int admits;
+    bit ready;
+    int offsets[12] = '{-12, -9, -7, -6, -5, -3, -2, -1, 0, 1, 2, 3};
+
+    write_control(0, 1);
+    foreach (decoders[port])
+      decoders[port].any_order = 1;
+
+    // host planes follow their credits at once, which keeps the fill short
+    for (int lane = 0; lane < 4; lane++) begin
+      order_saved[lane] = channels[lane].completion_order;
+      channels[lane].completion_order = 0;
+    end
+
+    // every lane's credit and all but four entries held, then channel 0 uses its credit
+    wait_idle_credits(300);
+    for (int count = 0; count < TRACKED_CODEWORDS - 4; count++) begin
+      filling.push_back(queue_host(count % 4, (count / 4) % 4, 0));
+      filling[count].hold_status = 1;
+    end
+    stop = core_cycle + 30000;
+    do begin
+      repeat (32) @(posedge core_clk);
+      ready = credits_held(0);
+      foreach (filling[index])
+        if (!filling[index].dispatch_complete)
+          ready = 0;
+    end while (!ready && core_cycle < stop);
+    if (!ready)
+      report_error("credit_edge: slice 0 did not fill with held codewords and a credit on every lane");
+    holder = queue_host(0, 3, 0);
+    holder.hold_status = 1;
+    stop = core_cycle + 3000;
+    while (!holder.dispatch_complete && core_cycle < stop)
+      @(posedge core_clk);
+    repeat (200) @(posedge core_clk);
+    if (!holder.dispatch_complete || model.credits[0] != 0 || !(model.credits[1] && model.credits[2] && model.credits[3])) begin
+      report_error($sformatf("credit_edge: slice 0 not full with credits on lanes 1 to 3 only (credits %0d %0d %0d %0d, %0d entries in use)",
+                             model.credits[0], model.credits[1], model.credits[2], model.credits[3], model.entries_in_use(0)));
+      return;
+    end
+    ahb_expect(16'h0200, TRACKED_CODEWORDS, "ENTRIES_IN_USE of slice 0 with every entry in use");
+
+    // a plane sent against the credit gives the delay from the status to the pulse
+    admits = model.admits[0];
+    second = queue_host(0, 2, 0);
+    second.hold_status = 1;
+    origin = core_cycle + 20;
+    if (!release_held({3'd0, 8'(holder.entry)}, origin))
+      report_error($sformatf("credit_edge: no held status of entry %0d", holder.entry));
+    stop = origin + 3000;
+    while (!second.dispatch_complete && core_cycle < stop)
+      @(posedge core_clk);
+    delay = int'(channels[0].credit_cycle - origin);
+    if (model.admits[0] != admits + 1 || second.entry != holder.entry) begin
+      report_error($sformatf("credit_edge: a plane sent against the credit for entry %0d took entry %0d (%0d pulses)",
+                             holder.entry, second.entry, model.admits[0] - admits));
+      return;
+    end
+    $display("credit_edge: entry %0d freed, pulse on channel 0 %0d cycles after the status was presented", holder.entry, delay);
+    holder = second;
+
+    // the scanner looks at one group of eight entries a cycle, so statuses returned a whole number of passes
+    // apart are followed by their pulses after the same delay
+    foreach (offsets[index])
+      credit_trial(holder, offsets[index], 0, origin, SCAN_CYCLES, delay);
+
+    // a header taken at P-4 alone is still at the sequencer in the cycle of the credit, which the block then
+    // defers. a stray reread header on lane 1 taken at the same edge is presented first and lets the credit go
+    credit_trial(holder, -4, 1, origin, SCAN_CYCLES, delay);
+
+    foreach (decoders[port])
+      decoders[port].release_statuses(0);
+    wait_drain(8000);
+    foreach (decoders[port])
+      decoders[port].any_order = 0;
+    for (int lane = 0; lane < 4; lane++)
+      channels[lane].completion_order = order_saved[lane];
+  endtask
+
+  task automatic credit_trial(inout codeword_record holder, input int offset, input bit companion, input longint origin,
+                              input int period, input int delay);
+    codeword_record first;
+    codeword_record second;
+    plane_record plane;
+    plane_record stray;
+    logic [10:0] tag;
+    logic [31:0] value;
+    longint returned;
+    longint pulse;
+    longint placed;
+    longint sent;
+    longint stop;
+    int entry;
+    int admits;
+    int dropped;
+    int expected;
+    int landed;
+    bit first_tagged;
+    bit second_tagged;
+    string outcome;
+
+    entry = holder.entry;
+    tag = {3'd0, 8'(entry)};
+    admits = model.admits[0];
+    dropped = model.host_dropped[0];
+    if (model.credits[0] != 0 || !(model.credits[1] && model.credits[2] && model.credits[3]) || !channels[0].idle())
+      report_error($sformatf("credit_edge %s: lane 0 holds a credit or is busy, or a lane of 1 to 3 holds none", edge_text(offset)));
+
+    // the first plane placed, the second held until the first is taken
+    first = model.new_codeword(0, 1, 0);
+    first.hold_status = 1;
+    plane = model.new_plane(0, KIND_HOST, 0, first.die, first.row);
+    plane.codeword = first;
+    channels[0].hold_host = 1;
+    second = queue_host(0, 2, 0);
+    second.hold_status = 1;
+    watched_plane = plane;
+    watched_cycle = NEVER;
+
+    returned = origin + period * ((core_cycle + 20 - origin + period - 1) / period);
+    placed = returned + delay + offset;
+    if (offset > 0)
+      channels[0].place(plane, 0, offset);
+    else if (placed > core_cycle + 2)
+      channels[0].place(plane, placed, 0);
+    else
+      report_error($sformatf("credit_edge %s: the pulse is expected too soon to place the header", edge_text(offset)));
+    if (companion) begin
+      stray = model.new_plane(1, KIND_REREAD, 8'h55, 1, 99);
+      channels[1].place(stray, placed, 0);
+    end
+    if (!release_held(tag, returned))
+      report_error($sformatf("credit_edge %s: no held status of entry %0d", edge_text(offset), entry));
+
+    // the pulse and the first header
+    pulse = NEVER;
+    stop = returned + 3000;
+    while ((pulse == NEVER || plane.header_cycle == NEVER) && core_cycle < stop) begin
+      @(posedge core_clk);
+      if (pulse == NEVER && model.admits[0] != admits)
+        pulse = channels[0].credit_cycle;
+    end
+    channels[0].hold_host = 0;
+    if (pulse == NEVER || plane.header_cycle == NEVER) begin
+      report_error($sformatf("credit_edge %s: %s", edge_text(offset), pulse == NEVER ? "no pulse on channel 0 after the status" : "the first header was not taken"));
+      watched_plane = null;
+      return;
+    end
+    landed = int'(plane.header_cycle - pulse);
+    if (landed != offset)
+      report_error($sformatf("credit_edge %s: the header was taken at %s, %0d cycles after the status with the pulse %0d after it",
+                             edge_text(offset), edge_text(landed), plane.header_cycle - returned, pulse - returned));
+
+    // a credited first plane holds the entry, so the second waits for the next credit
+    if (landed > 0) begin
+      stop = core_cycle + 3000;
+      while (!first.dispatch_complete && core_cycle < stop)
+        @(posedge core_clk);
+      repeat (100) @(posedge core_clk);
+      if (model.admits[0] != admits + 1)
+        report_error($sformatf("credit_edge %s: %0d pulses on channel 0 with every entry of slice 0 in use", edge_text(offset), model.admits[0] - admits));
+      if (!first.dispatch_complete || !release_held(tag, core_cycle + 1))
+        report_error($sformatf("credit_edge %s: the credited first plane did not take entry %0d", edge_text(offset), entry));
+    end
+
+    // the second plane, or its end on the channel when the block drops it
+    sent = NEVER;
+    stop = core_cycle + 4000;
+    while (!second.dispatch_complete && core_cycle < stop && !(sent != NEVER && core_cycle > sent + 600)) begin
+      @(posedge core_clk);
+      if (sent == NEVER && second.planes[0] != null && second.planes[0].complete)
+        sent = core_cycle;
+    end
+
+    first_tagged = watched_cycle != NEVER && watched_tag == tag;
+    second_tagged = second.dispatch_complete && second.entry == entry;
+    if (watched_cycle != NEVER && !first_tagged)
+      outcome = $sformatf("the first plane with tag %s", tag_text(watched_tag));
+    else if (first_tagged && second_tagged)
+      outcome = "the first plane, then the second";
+    else if (first_tagged)
+      outcome = "the first plane";
+    else if (second_tagged)
+      outcome = "the second plane";
+    else
+      outcome = "neither plane";
+    watched_plane = null;
+
+    ahb_read(16'h0208, value);
+    expected = (dropped + int'(landed <= 0) + int'(companion)) % 65536;
+    $display("credit_edge: header at %s, pulse %0d cycles after the status, tag %s carried %s, HOST_DROPPED %0d (%0d more)",
+             edge_text(landed), pulse - returned, tag_text(tag), outcome, value, int'(value) - dropped);
+    if (landed <= 0 && !(second_tagged && watched_cycle == NEVER))
+      report_error($sformatf("credit_edge %s: tag %s carried %s, expected the second plane alone, because the first header was taken at %s",
+                             edge_text(offset), tag_text(tag), outcome, edge_text(landed)));
+    if (landed > 0 && !(first_tagged && second_tagged && watched_cycle < second.dispatch_cycle))
+      report_error($sformatf("credit_edge %s: tag %s carried %s, expected the first plane, then the second on its own credit",
+                             edge_text(offset), tag_text(tag), outcome));
+    if (value != expected)
+      report_error($sformatf("credit_edge %s: HOST_DROPPED of slice 0 reads %0d, expected %0d", edge_text(offset), value, expected));
+
+    // the block keeps the first plane in the entry: follow it, so that the next trial starts from the same state
+    if (landed <= 0 && first_tagged && !second.dispatch_complete) begin
+      first.entry = entry;
+      first.stage = CW_DISPATCHED;
+      first.dispatch_port = watched_port;
+      first.dispatch_complete = 1;
+      model.live.push_back(first);
+      model.entry_owner[0][entry] = first;
+      decoders[watched_port].push_status(tag, 1, NEVER, 1);
+      model.remove_live(second);
+      foreach (model.host_candidates[0][index])
+        if (model.host_candidates[0][index] == second) begin
+          model.host_candidates[0].delete(index);
+          break;
+        end
+      second.stage = CW_DONE;
+      holder = first;
+    end
+    else begin
+      holder = second;
+    end
+  endtask
+
 `ifdef UMBER_FINAL
   localparam logic [15:0] ADDRESS_AGE_TICK = 16'h011C;
 
@@ -3498,9 +3761,47 @@ module umber_rrs_tb;
   endtask
 `endif
 
+  // a run takes one test or several in turn, separated by commas
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "hard": test_hard();
+      "reread": test_reread();
+      "soft": test_soft();
+      "rebuild": test_rebuild();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "ahb": test_ahb();
+      "soft_busy": test_soft_busy();
+      "table_full": test_table_full();
+      "status_edge": test_status_edge();
+      "credit_edge": test_credit_edge();
+      default: report_error($sformatf("unknown test %s", name));
+    endcase
+
+    // the final revision's scenarios follow the base part of their test
+`ifdef UMBER_FINAL
+    case (name)
+      "hard": test_tick_changes();
+      "reread": test_reread_final();
+      "soft": test_sense_expiry();
+      "rebuild": test_rebuild_final();
+      "core_reset": test_core_reset_final();
+      "ahb_reset": test_ahb_reset_final();
+      "ahb": test_ahb_final();
+      "soft_busy": test_soft_busy_final();
+      "status_edge": test_status_edge_final();
+      "table_full": test_table_full_final();
+      default: ;
+    endcase
+`endif
+  endtask
+
   // run selection
   initial begin
     int seed;
+    int name_start;
     bench_reset_state();
     core_rst_n = 0;
     hresetn = 0;
@@ -3558,40 +3859,14 @@ module umber_rrs_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("test %s, core clock %0.3f ns", test_name, core_period);
+    name_start = 0;
 
     bench_start();
-    case (test_name)
-      "workload": test_workload();
-      "hard": test_hard();
-      "reread": test_reread();
-      "soft": test_soft();
-      "rebuild": test_rebuild();
-      "backpressure": test_backpressure();
-      "core_reset": test_core_reset();
-      "ahb_reset": test_ahb_reset();
-      "ahb": test_ahb();
-      "soft_busy": test_soft_busy();
-      "table_full": test_table_full();
-      "status_edge": test_status_edge();
-      default: report_error($sformatf("unknown test %s", test_name));
-    endcase
-
-    // the final revision's scenarios follow the base part of their run
-`ifdef UMBER_FINAL
-    case (test_name)
-      "hard": test_tick_changes();
-      "reread": test_reread_final();
-      "soft": test_sense_expiry();
-      "rebuild": test_rebuild_final();
-      "core_reset": test_core_reset_final();
-      "ahb_reset": test_ahb_reset_final();
-      "ahb": test_ahb_final();
-      "soft_busy": test_soft_busy_final();
-      "status_edge": test_status_edge_final();
-      "table_full": test_table_full_final();
-      default: ;
-    endcase
-`endif
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        run_test(test_name.substr(name_start, index - 1));
+        name_start = index + 1;
+      end
     bench_end();
   end
 

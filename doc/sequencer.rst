@@ -19,7 +19,7 @@ Entries
      - A credit.
    * - ``CREDIT``
      - Held by a credit on one lane, with one plane buffer.
-     - The next host header on that lane.
+     - The next host header on that lane that ingest marks as sent after the credit.
    * - ``READING``
      - A read is outstanding or its planes are staged. The entry owns one buffer, or a triple for a multi-sense read.
      - ``cand_take`` of its class.
@@ -75,7 +75,7 @@ Reservation
 
 Buffers are reserved before data can arrive, at most one reservation a cycle:
 
-* A credit takes one buffer and a free entry, and is given as ``admit[l]`` on a lane with no credit outstanding, while ``cfg_enable`` is set. Lanes are taken in round-robin order. A lane whose header is on ``plane_start_*`` in that cycle is passed over.
+* A credit takes one buffer and a free entry, and is given as ``admit[l]`` on a lane with no credit outstanding, while ``cfg_enable`` is set. Lanes are taken in round-robin order. A lane whose header is on ``plane_start_*`` in that cycle is passed over. Each ingest lane marks a host header as credited when ``ch_admit`` was high at an edge before the one that took the header, and only a marked host header matches a credit's buffer. A header takes two to three cycles from the pins to ``plane_start_*``, and ``ch_admit`` leaves one cycle after ``admit``, so without the mark a header sent just before the pulse would take the credit.
 * A reread or a member read takes one buffer. A multi-sense read takes a whole free triple, triple 0 before triple 1.
 * Single buffers are searched from buffer 6 down to buffer 0.
 * A due member read goes first, then the reread or multi-sense read in the command slot. A credit is given only when neither has the buffers it needs, or while the command path is stalled (the issue register is busy, or the command register waits for the reread generator).

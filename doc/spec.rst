@@ -654,7 +654,7 @@ Every clock-gate enable is forced on while its domain's reset is asserted, so th
 Verification
 ------------
 
-The testbench is self-checking and written from this specification and the interface document. Its twelve runs are selected by plusargs. The channel models return each plane when its read completes, out of command order, as a channel controller does, in every run but ``+test=status_edge``. The reference model checks the data and tag of every codeword at the decoder ports and on ``rb_*``. Where the specification gives no bound on a wait, the run prints the longest wait as a figure and fails only at a limit of its own. The reference model holds every reread and multi-sense command to the cyclic order of entry numbers, starting after the entry commanded last. Every run ends with the traffic drained, and then every channel must hold a credit while ``ENABLE`` is set, and the in-use bits of each slice's context records must add up to its ``ENTRIES_IN_USE``.
+The testbench is self-checking and written from this specification and the interface document. Its twelve runs are selected by plusargs. The channel models return each plane when its read completes, out of command order, as a channel controller does, in every run but ``+test=status_edge,credit_edge``. The reference model checks the data and tag of every codeword at the decoder ports and on ``rb_*``. Where the specification gives no bound on a wait, the run prints the longest wait as a figure and fails only at a limit of its own. The reference model holds every reread and multi-sense command to the cyclic order of entry numbers, starting after the entry commanded last. Every run ends with the traffic drained, and then every channel must hold a credit while ``ENABLE`` is set, and the in-use bits of each slice's context records must add up to its ``ENTRIES_IN_USE``.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -683,8 +683,8 @@ The testbench is self-checking and written from this specification and the inter
      - Soft ports held busy while hard codewords wait, and two soft codewords in flight with hard traffic on the other channels.
    * - ``+test=table_full``
      - Every entry taken, then reread data returned behind held host reads.
-   * - ``+test=status_edge``
-     - Stray statuses and statuses that meet in one cycle.
+   * - ``+test=status_edge,credit_edge``
+     - Stray statuses and statuses that meet in one cycle. Then, on slice 0 with every entry in use and lane 0 without a credit, a host header taken from 12 cycles before the ``ch_admit`` pulse to 3 cycles after it, one cycle apart near it, followed by a plane sent against the credit. A header taken at or before the pulse's edge must be discarded and counted in ``HOST_DROPPED``, and the plane after it must carry the freed entry's tag. Each test also runs alone.
 
 The sequencer's state-update pipeline and the tag lifecycle (dispatch, status by tag, reread, rebuild, retire) are model-checked in Murphi, as described in the Umber-RRS sequencer document. ``make model`` runs the message model and the pipeline model outside CI.
 

@@ -263,10 +263,13 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 
 .PHONY: slice-eco top-eco
+# The slice's second round ends with the threshold voltage pass on its own
+# extraction, because its route took the final slice's clock gate enables from
+# +5.4 ps by the repair's estimate to -20.7 ps at sign-off (run r13).
 slice-eco: slice-route
-	$(call on_content_change,$(BUILD)/umber_slice_eco.digest,$(call eco_sources,$(slice_results)),umber_slice: routed database,\
+	$(call on_content_change,$(BUILD)/umber_slice_eco.digest,$(call eco_sources,$(slice_results)) flow/scripts/eco_vt.tcl,umber_slice: routed database,\
 	  $(call eco_round,$(slice_flow),$(BUILD)/umber_slice_eco1,$(slice_results)/5_route) && \
-	  $(call eco_round,$(slice_flow),$(BUILD)/umber_slice_eco,$(BUILD)/umber_slice_eco1/results/6_final))
+	  $(call eco_round,$(slice_flow),$(BUILD)/umber_slice_eco,$(BUILD)/umber_slice_eco1/results/6_final,,$(call eco_vt_pass,$(slice_flow),$(BUILD)/umber_slice_eco)))
 	$(slice_flow) $(call eco_folders,$(BUILD)/umber_slice_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/save_layout.tcl \
 	  LAYOUT_DB=6_final.odb RUN_LOG_NAME_STEM=layout_image_6_final run
 

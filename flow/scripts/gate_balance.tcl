@@ -58,6 +58,74 @@ proc gate_root {inst} {
 report_worst_slack -max -digits 1
 set block [ord::get_db_block]
 set free_mean [dict create]
+
+# registers with a path from an input or to an output of the level, scan
+# enable left out since it reaches every register
+set port_registers [dict create]
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend port_inputs $port
+  }
+}
+foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
+  dict set port_registers [get_full_name $cell] 1
+}
+foreach cell [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] {
+  dict set port_registers [get_full_name $cell] 1
+}
+
+# A gate of port registers whose registers arrive late at the slow corner
+# takes its clock from the tree one buffer further up, as long as that brings
+# them nearer the free registers. The link output stage's gates sat on leaf
+# buffers, and their registers arrived 60 to 80 ps after the mean, outside the
+# port skew window (run r13). Gates of inner registers are left alone, since
+# a climb loads the upper tree, which moves every register below it.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [gate_root $inst]
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$root eq {} || $gated eq "NULL"} {
+    continue
+  }
+  set registers [registers_below $gated]
+  set at_ports 0
+  foreach register $registers {
+    if {[dict exists $port_registers [get_full_name [get_cells -of_objects $register]]]} {
+      incr at_ports
+    }
+  }
+  if {$at_ports == 0} {
+    continue
+  }
+  set free_registers [registers_below [[$block findBTerm $root] getNet]]
+  set clock_pin [$inst findITerm CLK]
+  set late [expr {[mean_slow_arrival $registers] - [mean_slow_arrival $free_registers]}]
+  set first_late $late
+  set levels 0
+  while {$late > $gate_tolerance && [dict exists $::clock_parent [[$clock_pin getNet] getName]]} {
+    set net [$clock_pin getNet]
+    $clock_pin connect [dict get $::clock_parent [$net getName]]
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 1
+    set parent_late [expr {[mean_slow_arrival $registers] - [mean_slow_arrival $free_registers]}]
+    if {abs($parent_late) >= abs($late)} {
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      report_worst_slack -max -digits 1
+      break
+    }
+    set late $parent_late
+    incr levels
+  }
+  if {$first_late > $gate_tolerance} {
+    puts [format "gate_balance: %s, %d registers (%d at ports), %.1f ps late, %d levels up, now %.1f ps" \
+      [$inst getName] [llength $registers] $at_ports $first_late $levels $late]
+  }
+}
+
 set early_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {

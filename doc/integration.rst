@@ -145,7 +145,7 @@ Hand-off views
 
 The SRAM models have a typical view only. Arcs that pass through an SRAM are derated by 10% and should be read as estimates.
 
-The Liberty views are written by OpenROAD's ``write_timing_model``, which leaves the constraints' on-chip variation out: a slice view written with a derate of 1.10 in place of the constraints' 1.05 had the same values to the last digit. A chip's derates do apply to a view's output arcs, which then read as a flat analysis does, but not to the clock and data paths inside a setup or hold check. Each input's setup and hold check is therefore raised by what the 5% derates cost that input's worst path inside the block, read in the same session as the change of the input's slack with the derates taken away and the input timed from the clock's source (on the repaired base slice of run r10 the median is 22 ps at SS and 14 ps at FF, and the hold check at ``sts_entry[4]`` reads 195.0 ps at FF in place of 179.2 ps for a falling input). A chip should not derate these checks again. The views' checks are single values taken at a zero input slew, and they carry no slew limit on their input pins. The top's constraints therefore set the cells' 320 ps limit for the whole design, so that it holds at the slices' pins, and a chip using the top's view should do the same at the block's inputs.
+The Liberty views are written by OpenROAD's ``write_timing_model``, which leaves the constraints' on-chip variation out: a slice view written with a derate of 1.10 in place of the constraints' 1.05 had the same values to the last digit. A chip's derates do apply to a view's output arcs, which then read as a flat analysis does, but not to the clock and data paths inside a setup or hold check. Each input's setup and hold check is therefore raised by what the 5% derates cost that input's worst path inside the block, read in the same session as the change of the input's slack with the derates taken away and the input timed from the source of its own clock (on the repaired base slice of run r10 the median is 22 ps at SS and 14 ps at FF, and the hold check at ``sts_entry[4]`` reads 195.0 ps at FF in place of 179.2 ps for a falling input). A chip should not derate these checks again. The views' checks are single values taken at a zero input slew, and they carry no slew limit on their input pins. The top's constraints therefore set the cells' 320 ps limit for the whole design, so that it holds at the slices' pins, and a chip using the top's view should do the same at the block's inputs.
 
 Revisions
 ---------
@@ -162,4 +162,4 @@ The pin order of each level is written from its repaired routed database by ``fl
 Known misses
 ------------
 
-The slice passes sign-off in both revisions. Neither top has yet passed sign-off, so the top's views are not fit for a chip's sign-off. The final top's last sign-off run (run r9, after its fourth ECO round) failed electrical on one pin over the 320 ps slew limit (326.6 ps at SS) and passed slack, clocks, IR drop, routing and LVS; its DRC had not ended. The base top's last whole run (run r8) failed electrical on 16 pins, before the top's constraints set the slew limit at the slices' pins. Flat timing of the tops with their slices was last run on r8's base top, where paths across a slice's edge read up to 23 ps worse than the top's own timing with the views (see the views' limits above). These misses stand in the project's pending list with their causes. Both levels' timing views rest on the typical-only SRAM models and are estimates where an arc passes through an SRAM.
+No level of the current RTL has passed sign-off, and no top has been laid out with it, so the views below are not fit for a chip's sign-off. On the RTL before the credit mark of the ingest lanes, both slices and both tops gave SIGNOFF PASS, and flat timing of the final revision missed setup by 3.1 ps at SS on slice 3's link loop. No timing view of a top has been written for either revision, because ``write_timing_model`` stopped on the routed top. These misses stand in the project's pending list and the README with their causes. Both levels' timing views rest on the typical-only SRAM models and are estimates where an arc passes through an SRAM.

@@ -347,3 +347,25 @@ Every run that decided something, newest last. Slack is the worst setup slack at
      - 0 both after the stage; 0 both (sign-off routing, drc and lvs pass)
      - 154, 243 and 3 hold buffers in the base top's rounds, 235 and 119 in the final top's
      - not measured
+   * - r13
+     - 40cc9c6 (credit mark), views of da41c11 and 70b9688
+     - ``umber_slice``
+     - both revisions: GDS after the ECO stage; SIGNOFF FAIL, base on clocks (port skew 71.6 ps against 58.8 ps), final on slack (26 checks passed each)
+     - +4.4 base, -20.7 final (sign-off)
+     - not read
+     - +4.9 base, +4.4 final (sign-off)
+     - not read
+     - 0 (sign-off routing passes)
+     - 22,022 base and 24,041 final at synthesis
+     - not measured
+   * - r13, second pass
+     - 7cffb0a (gate climb, slice ECO ends with the threshold voltage pass)
+     - ``umber_slice``
+     - both revisions from the clock tree: running at this record's commit
+     - not yet read
+     - not read
+     - not yet read
+     - not yet read
+     - not yet read
+     - as above
+     - not measured

@@ -1,0 +1,91 @@
+r13: the credit mark laid out again
+===================================
+
+Commit 40cc9c6 changed the slice's RTL: each ingest lane now marks a host header as sent against a credit only when ``ch_admit`` was high at an edge before the one that took it, and only a marked header may take a credit's buffer. Every layout of the earlier RTL was therefore out of date, and the machine was new, so this run rebuilt both revisions from a clean clone of 40cc9c6 at 8 threads a stage. The views' commits da41c11 and 70b9688 were pulled into the clone before the slices' views were written, and the testbench of commit 25b844f was not (the slices' sign-off runs below ran the bench of 40cc9c6).
+
+.. code-block:: text
+
+   make signoff VARIANT=base SIGNOFF_ARGS=--record
+   make slice-abstract VARIANT=final        (once the base slice was placed)
+
+First pass
+----------
+
+Both slices reached their views in about two hours and their sign-off runs failed one check each. The size check passed on both with the new limits (22,022 and 24,041 cells at synthesis against 22,000 planned, within the check's 1.5 times). It also passed on both tops' synthesized netlists, read with ``signoff run signoff/umber_rrs.toml -D variant=X --only size`` (18,365 and 19,157 cells against 17,000, the slices' cells not counted).
+
+.. code-block:: text
+
+   umber_slice-base
+   FAIL  clocks       9 of 10 items passed, 732 s
+           fail port_skew/func/SS/core_clk: 0.071642 ns (at most 0.0588), u_dispatch.second_data[99]$_DFF_P_/CLK at 0.4459, mean 0.3743; 83 of 734 port registers over
+   SIGNOFF FAIL umber_slice-base (not signed off): 26 passed; failed: clocks
+
+   umber_slice-final
+   FAIL  slack        35 of 36 items passed, 1712 s
+           fail setup/func/SS: -0.020707 ns (at least 0), u_sequencer.status_entry_q[2]$_DFF_P_/QN to u_sequencer.g_group[8].u_group.u_gate.u_icg/ENA; 4 of 9634 endpoints miss, by 0.04069 ns in all
+   SIGNOFF FAIL umber_slice-final (not signed off): 26 passed; failed: slack
+
+.. list-table:: First pass, sign-off figures
+   :header-rows: 1
+
+   * - Slice
+     - Setup (ps)
+     - Hold (ps)
+     - Cell area (um2)
+     - Power (mW)
+   * - Base
+     - +4.4
+     - +4.9
+     - 3,615.3
+     - 38.9
+   * - Final
+     - -20.7
+     - +4.4
+     - 3,907.9
+     - 39.6
+
+**Port skew of the base slice.** The sign-off run's clock arrivals of the slice's port registers, grouped by port, put the link output stage apart from the rest: ``dsp_data`` 424.3 to 440.7 ps and ``dsp_tag`` 428.6 to 435.4 ps, against about 350 ps for the other ports' registers. Those registers sit behind the output stage's clock gates, whose clock pins hung on leaf buffers (``clkbuf_leaf_7_core_clk_trunk_net_3`` at 252.9 ps at SS in the flow's extraction), so the gate and its own two buffer levels came on top of a full leaf arrival. The flow's gate balance step only delayed gates that are early. Runs r6 and r11 passed the same check at 54.9 ps, 3.9 ps inside the window, so the tree had little to spare before this change. The step now moves the clock pin of a late gate of port registers one buffer up the tree at a time, while that brings its registers nearer the free registers' mean (commit 7cffb0a). Gates of inner registers are left where they are, because an early trial that climbed every late gate loaded the upper tree and moved every register below it. On this run's clock tree database, read with placement parasitics:
+
+.. code-block:: text
+
+   gate_balance: u_dispatch.u_main_gate.u_icg, 137 registers (137 at ports), 79.1 ps late, 2 levels up, now -8.9 ps
+   gate_balance: u_dispatch.u_second_gate.u_icg, 137 registers (3 at ports), 85.4 ps late, 2 levels up, now 4.7 ps
+   gate_balance: u_sequencer.g_group\[6\].u_group.u_gate.u_icg, 64 registers (2 at ports), 39.7 ps late, 1 levels up, now -10.8 ps
+
+**Setup of the final slice.** The second ECO round read -17.0 ps after the first round's route, repaired it to +5.4 ps by its estimate, and routed 20 nets and 23 of their neighbours. Sign-off then read -20.7 ps on the clock gate enables of the sequencer's entry groups. The top's rounds had met the same effect (run r8), and the top's answer, a threshold voltage pass on the round's own extraction after its route, is now also the last step of the slice's second round (commit 7cffb0a).
+
+Second pass
+-----------
+
+Both slices were started again from their clock trees at 06:24 with commit 7cffb0a, and the tops' flows, which had reached placement with the first pass's views, were stopped.
+
+At the gate balance step of the clock tree stage both slices moved the late gates of their port registers, read with placement parasitics:
+
+.. code-block:: text
+
+   umber_slice-base
+   gate_balance: u_dispatch.u_main_gate.u_icg, 137 registers (137 at ports), 73.6 ps late, 2 levels up, now -8.9 ps
+   gate_balance: u_dispatch.u_second_gate.u_icg, 137 registers (3 at ports), 80.5 ps late, 2 levels up, now -0.3 ps
+   gate_balance: u_sequencer.g_group\[6\].u_group.u_gate.u_icg, 64 registers (2 at ports), 33.3 ps late, 1 levels up, now -8.7 ps
+
+   umber_slice-final
+   gate_balance: u_dispatch.u_main_gate.u_icg, 137 registers (137 at ports), 27.7 ps late, 1 levels up, now 0.5 ps
+   gate_balance: u_dispatch.u_second_gate.u_icg, 137 registers (1 at ports), 39.4 ps late, 1 levels up, now 6.3 ps
+   gate_balance: u_ingest.g_lane\[2\].u_lane.g_slot\[0\].g_position\[0\].u_gate.u_icg, 32 registers (1 at ports), 37.3 ps late, 1 levels up, now -5.4 ps
+   gate_balance: u_sequencer.g_group\[2\].u_group.u_gate.u_icg, 96 registers (1 at ports), 29.7 ps late, 1 levels up, now -20.7 ps
+   gate_balance: u_sequencer.g_group\[9\].u_group.u_gate.u_icg, 96 registers (2 at ports), 44.0 ps late, 1 levels up, now -3.3 ps
+   gate_balance: u_sequencer.g_group\[2\].u_group.u_gate.u_icg, 96 registers, 19.4 ps early, 1 buffers of 37.6 ps, now -18.2 ps
+
+Both slices were in their detailed routes when this record was committed, and their results are not yet known.
+
+Top views
+---------
+
+The top's hand-off views had stopped in run r12 on ``[ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm`` in ``write_timing_model``. Trial databases were made in a separate folder for this: the slice to placement and to its clock tree, with views written from each, and the top to its floorplan and placement. ``abstract.tcl`` was run on the top's floorplan with the placed slice's views, and on the placed top with propagated clocks (the stage renamed ``4_test``) and the views of the slice's clock tree, whose clock pin carries clock tree path arcs. ``write_timing_model`` passed on both, writing 2,826 pins, so the error was not reproduced. It comes from something in the routed and repaired top that these databases do not have. The top's clock tree stage of the trial stopped on ``[ERROR RSZ-0060] Max buffer count reached`` in its repair, with the placed slice's views, and no routed top was made.
+
+The same script first failed on the top with ``[ERROR STA-2201] get_property -object_type must be specified with object name argument`` once its inputs were timed from their own clocks (commit da41c11), because ``find_timing_paths`` gives one path a group and some of the top's inputs reach several groups. It now takes the first path with a clock (commit 70b9688). On the floorplan trial the slow view then raised the checks of the 55 ``ahb_*`` inputs, now timed from ``hclk``, by up to 5.1 ps, every other pin was unchanged, and every ``ahb_*`` pin and ``hresetn`` is related to ``hclk``. The slice's slow view from the new script is byte-identical to the old script's.
+
+Not run
+-------
+
+No top was routed in this run, so neither top has been signed off on the current RTL, and ``make handoff`` was not run.

@@ -44,6 +44,10 @@ Both slices reached their views in about two hours and their sign-off runs faile
      - 3,907.9
      - 39.6
 
+.. figure:: images/umber_slice-base-r13-first-pass.png
+
+   Base slice after the first pass's ECO stage: the staging banks as two facing pairs, the context and retry tables at the link corner (north east), the channel pins on the south edge.
+
 **Port skew of the base slice.** The sign-off run's clock arrivals of the slice's port registers, grouped by port, put the link output stage apart from the rest: ``dsp_data`` 424.3 to 440.7 ps and ``dsp_tag`` 428.6 to 435.4 ps, against about 350 ps for the other ports' registers. Those registers sit behind the output stage's clock gates, whose clock pins hung on leaf buffers (``clkbuf_leaf_7_core_clk_trunk_net_3`` at 252.9 ps at SS in the flow's extraction), so the gate and its own two buffer levels came on top of a full leaf arrival. The flow's gate balance step only delayed gates that are early. Runs r6 and r11 passed the same check at 54.9 ps, 3.9 ps inside the window, so the tree had little to spare before this change. The step now moves the clock pin of a late gate of port registers one buffer up the tree at a time, while that brings its registers nearer the free registers' mean (commit 7cffb0a). Gates of inner registers are left where they are, because an early trial that climbed every late gate loaded the upper tree and moved every register below it. On this run's clock tree database, read with placement parasitics:
 
 .. code-block:: text

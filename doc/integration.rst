@@ -34,7 +34,7 @@ At power-up the sequence is:
 3. Release the two resets in either order.
 4. Read ``CORE_STATE`` until bit 0 is clear and write the retry table of every slice. ``ENABLE`` in ``CONTROL`` is set from reset, so credits are given from the end of the core reset, and the channel controllers must start no host read until the retry table has been written. The table is not reset, and a host read that fails its hard decode before it is written gets rereads with its power-up contents as offsets.
 
-After a core reset alone, software repeats step 4 and the channel controllers again hold their host reads until the retry table has been written, because ``CONTROL`` returns to its reset value and a retry-table write in flight at the reset may or may not have taken effect.
+After a core reset alone, ``CONTROL`` returns to its reset value with ``ENABLE`` set, so credits are given again from the end of the core reset. Software repeats step 4, and the channel controllers again start no host read until the retry table has been written, because a retry-table write in flight at the reset may or may not have taken effect.
 
 Port timing
 -----------

@@ -80,7 +80,35 @@ At the gate balance step of the clock tree stage both slices moved the late gate
    gate_balance: u_sequencer.g_group\[9\].u_group.u_gate.u_icg, 96 registers (2 at ports), 44.0 ps late, 1 levels up, now -3.3 ps
    gate_balance: u_sequencer.g_group\[2\].u_group.u_gate.u_icg, 96 registers, 19.4 ps early, 1 buffers of 37.6 ps, now -18.2 ps
 
-Both slices were in their detailed routes when this record was committed, and their results are not yet known.
+After the route, the first ECO round's extraction (no derates) read the clock arrivals of the 722 registers that a probe script had found beside the slice's pins, scan paths left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, after its route
+     - Worst setup (ps)
+     - Worst hold (ps)
+     - Port registers' mean arrival (ps)
+     - Farthest from the mean (ps)
+   * - Base, first pass (sign-off, 6_final)
+     - +4.4
+     - +4.9
+     - 367.5
+     - 73.2 (``dsp_data``)
+   * - Base, second pass
+     - +2.4
+     - -0.9
+     - 370.7
+     - 28.9 (``cfg_rdata[8]``)
+   * - Final, second pass
+     - -25.8
+     - -2.5
+     - 413.0
+     - 42.7 (``dsp_data[35]``)
+
+The first pass's row is read from its sign-off run's own arrivals, with derates. The second pass's slack is before its ECO stage, which repairs it.
+
+SECOND_PASS_RESULTS
 
 Top views
 ---------

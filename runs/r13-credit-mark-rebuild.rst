@@ -108,7 +108,7 @@ After the route, the first ECO round's extraction (no derates) read the clock ar
 
 The first pass's row is read from its sign-off run's own arrivals, with derates. The second pass's slack is before its ECO stage, which repairs it.
 
-SECOND_PASS_RESULTS
+Both slices were in their ECO stages when this part of the record was committed.
 
 Top views
 ---------

@@ -108,7 +108,62 @@ After the route, the first ECO round's extraction (no derates) read the clock ar
 
 The first pass's row is read from its sign-off run's own arrivals, with derates. The second pass's slack is before its ECO stage, which repairs it.
 
-Both slices were in their ECO stages when this part of the record was committed.
+The base slice's ECO stage ended with the threshold voltage pass reading setup +6.7 ps and hold +5.3 ps by its own extraction (no cell swapped), and the final slice's with +5.6 ps and +4.9 ps.
+
+.. code-block:: text
+
+   umber_slice-base
+   PASS  clocks       10 of 10 items passed, 1207 s
+   PASS  slack        36 of 36 items passed, 872 s
+   PASS  mutants      2 of 2 items passed, 1834 s
+   SIGNOFF PASS umber_slice-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+   port_skew/func/SS/core_clk: 0.027445 ns (at most 0.0588), u_reread.rr_cmd[239]$_DFFE_PP_/CLK at 0.3375, mean 0.365; 0 of 734 port registers over
+
+.. list-table:: Base slice, sign-off
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Second pass
+   * - Setup at SS (ps)
+     - +4.4
+     - +5.0
+   * - Hold at FF (ps)
+     - +4.9
+     - +5.3
+   * - Port skew at SS (ps, limit 58.8)
+     - 71.6
+     - 27.4
+   * - Clock slew at TT (ps, limit 60)
+     - not read
+     - 42.7
+   * - Cell area (um2)
+     - 3,615.3
+     - 3,652.2
+   * - Power (mW)
+     - 38.9
+     - 38.9
+
+The project's own checks on the second pass: ``make scan-sim SCAN_STAGE=6_final`` passed on the base slice (eight chains of 523 to 524 flip-flops, 1,176 shift cycles, no wrong bit), and ``make reset-sim`` passed in both revisions (223 cycles, no unknown control output).
+
+The final slice's sign-off run had passed placement, grid, size, structure, design, equiv, lvs, crossings, electrical, parasitics, slack, corners and routing and was still running at this commit.
+
+Top
+---
+
+The base top was started from its floorplan as soon as the base slice's views were written. It was placed and given its clock tree, where no gate of port registers was late, and its global route then stopped:
+
+.. code-block:: text
+
+   M2                 871023        212063           24.35%             1 /  0 /  1
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   violation type: Horizontal congestion
+           srcs: net:rr_cmd[165] net:rr_cmd[163] net:rr_cmd[149] ... net:net11142
+           comment: capacity:23 usage:24 overflow:1
+           bbox = (95.1900, 1.1400) - (95.7600, 1.7100) on Layer -
+
+One gcell of M2 in the strip of port buffers under slice 0, among the reread command pins of its third channel, is one track short after ``repair_design`` added 44 buffers and the incremental route ran. Runs r10 and r11 routed the same top with no overflow. The cause was not looked into in this run, and the base top has no route on the current RTL. The final top, started at 08:02 once the base top was placed again, routed globally with no overflow (worst setup -22.7 ps in the flow's own report, which leaves scan enable free) and was in its detailed route at this record's commit.
 
 Top views
 ---------
@@ -120,4 +175,4 @@ The same script first failed on the top with ``[ERROR STA-2201] get_property -ob
 Not run
 -------
 
-No top was routed in this run, so neither top has been signed off on the current RTL, and ``make handoff`` was not run.
+No top was routed in this run, so neither top has been signed off on the current RTL, and ``make handoff``, flat timing, the tops' scan shift simulations and compare-revisions were not run.

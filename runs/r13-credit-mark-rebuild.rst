@@ -147,7 +147,16 @@ The base slice's ECO stage ended with the threshold voltage pass reading setup +
 
 The project's own checks on the second pass: ``make scan-sim SCAN_STAGE=6_final`` passed on the base slice (eight chains of 523 to 524 flip-flops, 1,176 shift cycles, no wrong bit), and ``make reset-sim`` passed in both revisions (223 cycles, no unknown control output).
 
-The final slice's sign-off run had passed placement, grid, size, structure, design, equiv, lvs, crossings, electrical, parasitics, slack, corners and routing and was still running at this commit.
+The final slice passed too, with its run slowed by the final top's route beside it:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 6561 s
+   SIGNOFF PASS umber_slice-final: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+   port_skew/func/SS/core_clk: 0.035587 ns (at most 0.0588), u_reread.rr_cmd[252]$_DFFE_PP_/CLK at 0.3645, mean 0.4001; 0 of 739 port registers over
+
+Its sign-off figures are setup +4.9 ps at SS, hold +4.9 ps at FF, clock slew 54.6 ps at TT, 3,929.6 um2 of cells and 39.6 mW. The final slice's scan shift simulation was not run.
 
 Top
 ---
@@ -163,7 +172,7 @@ The base top was started from its floorplan as soon as the base slice's views we
            comment: capacity:23 usage:24 overflow:1
            bbox = (95.1900, 1.1400) - (95.7600, 1.7100) on Layer -
 
-One gcell of M2 in the strip of port buffers under slice 0, among the reread command pins of its third channel, is one track short after ``repair_design`` added 44 buffers and the incremental route ran. Runs r10 and r11 routed the same top with no overflow. The cause was not looked into in this run, and the base top has no route on the current RTL. The final top, started at 08:02 once the base top was placed again, routed globally with no overflow (worst setup -22.7 ps in the flow's own report, which leaves scan enable free) and was in its detailed route at this record's commit.
+One gcell of M2 in the strip of port buffers under slice 0, among the reread command pins of its third channel, is one track short after ``repair_design`` added 44 buffers and the incremental route ran. Runs r10 and r11 routed the same top with no overflow. The cause was not looked into in this run, and the base top has no route on the current RTL. The final top, started at 08:02 once the base top was placed again, routed globally with no overflow (worst setup -22.7 ps in the flow's own report, which leaves scan enable free) and was in its detailed route when the session's runs were stopped.
 
 Top views
 ---------

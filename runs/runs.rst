@@ -361,18 +361,18 @@ Every run that decided something, newest last. Slack is the worst setup slack at
    * - r13, second pass
      - 7cffb0a (gate climb, slice ECO ends with the threshold voltage pass)
      - ``umber_slice``
-     - both revisions from the clock tree: base SIGNOFF PASS (27 checks, port skew 27.4 ps); final's sign-off run still running at this commit
-     - +5.0 base (sign-off); +5.6 final (threshold voltage pass, flow's extraction)
+     - both revisions from the clock tree: SIGNOFF PASS for both (27 checks each; port skew 27.4 ps base, 35.6 ps final)
+     - +5.0 base, +4.9 final (sign-off)
      - not read
-     - +5.3 base (sign-off); +4.9 final (flow's extraction)
+     - +5.3 base, +4.9 final (sign-off)
      - not read
-     - 0 (base sign-off routing passes)
+     - 0 (sign-off routing passes)
      - as above
      - not measured
    * - r13
      - 7cffb0a
      - ``umber_rrs``
-     - base: global route stopped (GRT-0232, one M2 gcell 24 of 23 tracks in the port strip under slice 0); final: global route with no overflow, then detailed route, running at this commit
+     - base: global route stopped (GRT-0232, one M2 gcell 24 of 23 tracks in the port strip under slice 0); final: global route with no overflow, then detailed route, stopped with the session
      - -22.7 final at global route (flow's report, scan enable free)
      - not read
      - not read

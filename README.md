@@ -12,8 +12,8 @@ The RTL changed at commit 40cc9c6. An ingest lane now marks a host header as sen
 | --- | --- | --- |
 | `umber_slice-base` | **SIGNOFF PASS** (r13 second pass, flow of commit 7cffb0a, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass | SIGNOFF PASS (r11) |
 | `umber_rrs-base` | global route stopped on one M2 gcell over capacity (GRT-0232) in r13 | SIGNOFF PASS (r12; setup +0.98 ps, hold +5.1 ps); flat timing passes |
-| `umber_slice-final` | SIGNOFF FAIL on slack in r13's first pass (setup -20.7 ps), 26 checks passed; second pass with commit 7cffb0a running | SIGNOFF PASS (r11) |
-| `umber_rrs-final` | in its detailed route at this commit (r13) | SIGNOFF PASS (r12; setup +7.2 ps, hold +5.2 ps); flat timing fails setup by 3.1 ps at SS in func on slice 3's link loop |
+| `umber_slice-final` | **SIGNOFF PASS** (r13 second pass, flow of commit 7cffb0a, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); reset simulation passes | SIGNOFF PASS (r11) |
+| `umber_rrs-final` | in its detailed route when the session's runs were stopped (r13) | SIGNOFF PASS (r12; setup +7.2 ps, hold +5.2 ps); flat timing fails setup by 3.1 ps at SS in func on slice 3's link loop |
 
 `make handoff` has written the slices' views (run r7) but no view of a top: on r12's routed top, OpenROAD's `write_timing_model` stopped with `[ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm`, and trial tops at floorplan and placement in r13 did not reproduce it. One revision's `make signoff` from a clean checkout takes more than one working day of this machine (slice to its views about 2 hours, the top to its route about 4 hours, two or three top ECO rounds of about an hour each, then the top's sign-off run), so a top is signed off only when a build folder lasts into a later session.
 
@@ -21,13 +21,13 @@ Each figure below names the run that measured it (records in `runs/`). Runs up t
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slice | 850 MHz (1.176 ns) at SS, uncertainty 35 ps | worst setup +5.0 ps base (sign-off, current RTL); +5.3 ps final on the earlier RTL (sign-off) | r13, r6 |
+| Core clock, slice | 850 MHz (1.176 ns) at SS, uncertainty 35 ps | worst setup +5.0 ps base, +4.9 ps final (sign-off) | r13 |
 | Core clock, top | as above | setup +0.98 ps base, +7.2 ps final (sign-off) | r12 |
-| Hold at FF | no violation | slice +5.3 ps base (r13), +6.1 ps final (r6) (sign-off); top +5.1 ps base, +5.2 ps final (sign-off) | r13, r6, r12 |
+| Hold at FF | no violation | slice +5.3 ps base, +4.9 ps final (r13, sign-off); top +5.1 ps base, +5.2 ps final (sign-off) | r13, r6, r12 |
 | Hold buffers | (utilization) | slice 1,880 in r5 and r6 before the ECO stage's 107; top 2,570 at the tree, 52 at global route and 426 in the three ECO rounds (r7 and r8) | r6, r8 |
 | Flat timing across both levels | no violation | base passes in func and shift at SS and FF (setup +11.2 ps, hold +2.8 ps); final setup -3.1 ps at SS in func on slice 3's link loop, the other three pairs pass | r12 |
-| Port registers near the mean (design review finding 10) | within 5% of the period at every corner | slice 27.4 ps base at SS against 58.8 (r13), 49.9 ps final (r6) (sign-off); top: every port-skew item passes (sign-off) | r13, r6, r8 |
-| Clock slew | 60 ps at TT | slice 42.7 ps base (r13), 49.9 ps final (r6) (sign-off); top passes (sign-off) | r13, r6, r8 |
+| Port registers near the mean (design review finding 10) | within 5% of the period at every corner | slice 27.4 ps base, 35.6 ps final at SS against 58.8 (r13, sign-off); top: every port-skew item passes (sign-off) | r13, r6, r8 |
+| Clock slew | 60 ps at TT | slice 42.7 ps base, 54.6 ps final (r13, sign-off); top passes (sign-off) | r13, r6, r8 |
 | Signal slew | 320 ps | slice passes (sign-off); both tops pass (sign-off electrical) | r6, r12 |
 | Fabric clock | 400 MHz, asynchronous | crossing bounded by set_max_delay 1.176 ns; port skew passes | r3 |
 | Modes | func and shift | both judged by sign-off at SS, TT and FF | r6, r3 |
@@ -52,7 +52,7 @@ Each figure below names the run that measured it (records in `runs/`). Runs up t
 
 ## Open items and known weaknesses
 
-- The first pass of r13 failed the base slice's port skew (71.6 ps against 58.8 ps, the link output stage's gated registers) and the final slice's setup (-20.7 ps on the sequencer's clock gate enables after the second ECO round's route). Commit 7cffb0a moves late gates of port registers up the clock tree and ends the slice's ECO stage with a threshold voltage pass, and the base slice then passed with 27.4 ps of port skew.
+- The first pass of r13 failed the base slice's port skew (71.6 ps against 58.8 ps, the link output stage's gated registers) and the final slice's setup (-20.7 ps on the sequencer's clock gate enables after the second ECO round's route). Commit 7cffb0a moves late gates of port registers up the clock tree and ends the slice's ECO stage with a threshold voltage pass, and both slices then passed (port skew 27.4 and 35.6 ps, setup +5.0 and +4.9 ps).
 - The base top's global route of r13 stopped on one M2 gcell over capacity (24 of 23 tracks) in the port buffer strip under slice 0, after `repair_design` added 44 buffers. Runs r10 and r11 routed the same top with no overflow. The cause has not been looked into.
 - Both tops of the current RTL still have to be laid out, signed off and checked by flat timing, the scan shift and reset simulations and compare-revisions. On the earlier RTL the final revision's flat timing missed setup by 3.1 ps at SS in func on slice 3's link loop, where the top's own run passed by the slice's views (listed in `signoff/pending`), and the base top's sign-off setup slack was +0.98 ps.
 - No hand-off view of a top exists, so `make release` cannot end. The cause of r12's ORD-2018 in `write_timing_model` is not known. Trial tops at floorplan and placement, with propagated clocks and with slice views that carry clock tree paths, wrote their views without it, so it comes from the routed and repaired top. Since commits da41c11 and 70b9688 each input's derate margin is read against its own clock, which on the trial floorplan raised the checks of the `ahb_*` inputs, now on `hclk`, by up to 5.1 ps.

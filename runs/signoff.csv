@@ -26,19 +26,19 @@ umber_rrs-final,bench_port_turnaround_cycles,6
 umber_rrs-final,bench_sense_wait_under_traffic_cycles,6921
 umber_rrs-final,bench_soft_codeword_cycles,432
 umber_rrs-final,bench_urgent_rebuild_wait_cycles,2030
-umber_rrs-final,cell_area_um2,3457.03
+umber_rrs-final,cell_area_um2,3428.24
 umber_rrs-final,core_area_um2,86315
 umber_rrs-final,die_area_um2,87276.6
 umber_rrs-final,excepted_endpoints,934
 umber_rrs-final,exceptions,10
-umber_rrs-final,hold_slack_ns,0.005214
+umber_rrs-final,hold_slack_ns,0.004145
 umber_rrs-final,max_delays_ns,1.176
 umber_rrs-final,period_ns,1.176
-umber_rrs-final,power_mw,182.169
-umber_rrs-final,setup_slack_ns,0.0072
+umber_rrs-final,power_mw,182.842
+umber_rrs-final,setup_slack_ns,0.007849
 umber_rrs-final,synth_cells,19157
 umber_rrs-final,timed_endpoints,21086
-umber_rrs-final,wire_length_um,427507
+umber_rrs-final,wire_length_um,430598
 umber_slice-base,bench_channel_hold_cycles,5
 umber_slice-base,bench_cycles,66900
 umber_slice-base,bench_member_wait_under_traffic_cycles,1253

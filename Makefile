@@ -338,6 +338,28 @@ top-eco: top-route
 	$(top_flow) $(call eco_folders,$(BUILD)/umber_rrs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/save_layout.tcl \
 	  LAYOUT_DB=6_final.odb RUN_LOG_NAME_STEM=layout_image_6_final run
 
+# Hold repair of endpoints that flat timing across both levels reads below the
+# ECO stage's own extraction with the slice's views. On the final top of run
+# r13 flat timing read the rebuild engine's rbm_row registers, captured from
+# slice 3 through a slow leaf of the east arm, 23.2 ps below that extraction
+# (-5.5 ps against +17.7 ps), so they are repaired with 25 ps more. The round
+# starts from the stage's result after flat timing, leaves setup to the
+# threshold voltage pass after its route, and replaces the stage's result only
+# when the judge finds it clean; the result before it is kept in
+# build/umber_rrs_eco_before_hold. Sign-off and flat timing then run again.
+TOP_HOLD_EXTRA ?= u_rebuild.rbm_row*/CLK 25
+top_hold_round = $(top_eco_route) ECO_SETUP_MARGIN=-1176 ECO_HOLD_EXTRA='$(TOP_HOLD_EXTRA)'
+.PHONY: top-eco-hold
+top-eco-hold:
+	$(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco_hold,$(top_final)/6_final,$(top_hold_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco_hold)) && \
+	$(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco_hold)
+	if [ -f $(BUILD)/umber_rrs_eco_hold/results/eco_clean.txt ]; then \
+	  rm -rf $(BUILD)/umber_rrs_eco_before_hold && mv $(BUILD)/umber_rrs_eco $(BUILD)/umber_rrs_eco_before_hold && \
+	  mv $(BUILD)/umber_rrs_eco_hold $(BUILD)/umber_rrs_eco; \
+	else echo "umber_rrs: the hold round is not clean, the ECO stage's result stays"; exit 1; fi
+	$(top_flow) $(call eco_folders,$(BUILD)/umber_rrs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/save_layout.tcl \
+	  LAYOUT_DB=6_final.odb RUN_LOG_NAME_STEM=layout_image_6_final run
+
 # checks of every landing, in two branches side by side: the function checks
 # at 6 threads, and the slice through global placement at NUM_CORES with the
 # early sign-off runs and the floorplan check

@@ -511,6 +511,47 @@ proc design_is_routed {args} {
 }
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+
+# ECO_HOLD_EXTRA pairs a pattern of register clock pins with a hold margin in
+# ps that their endpoints get in this repair on top of ECO_HOLD_MARGIN, as
+# extra hold uncertainty on those pins, which is taken off again after it.
+# It is for endpoints that flat timing across both levels reads below this
+# stage's extraction with the slice's views (make top-eco-hold).
+set hold_extra_pins {}
+if {[info exists ::env(ECO_HOLD_EXTRA)] && [string trim $::env(ECO_HOLD_EXTRA)] ne ""} {
+  if {[llength $::env(ECO_HOLD_EXTRA)] % 2 != 0} {
+    utl::error FLW 951 "ECO_HOLD_EXTRA must pair each pin pattern with a margin in ps"
+  }
+  set hold_uncertainty [dict create]
+  set sdc_in [open $::env(UMBER_SDC_FILE)]
+  foreach line [split [read $sdc_in] \n] {
+    if {[regexp {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s+\[get_clocks\s+\{?([A-Za-z_0-9]+)\}?\]} $line -> value clock_name]} {
+      dict set hold_uncertainty $clock_name $value
+    }
+  }
+  close $sdc_in
+  foreach {pattern extra} $::env(ECO_HOLD_EXTRA) {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+      utl::error FLW 952 "ECO_HOLD_EXTRA: no pin matches $pattern"
+    }
+    foreach pin $pins {
+      # a pin's uncertainty replaces its clock's, so it is the clock's hold
+      # uncertainty from the constraints plus the extra margin
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1} {
+        utl::error FLW 953 "ECO_HOLD_EXTRA: [get_full_name $pin] has [llength $clocks] clocks, not one"
+      }
+      set clock_name [get_name [lindex $clocks 0]]
+      if {![dict exists $hold_uncertainty $clock_name]} {
+        utl::error FLW 954 "ECO_HOLD_EXTRA: no hold uncertainty of $clock_name in $::env(UMBER_SDC_FILE)"
+      }
+      set_clock_uncertainty -hold [expr {[dict get $hold_uncertainty $clock_name] + $extra}] $pin
+      lappend hold_extra_pins $pin
+    }
+    puts "eco: [llength $pins] clock pins matching $pattern repaired with $extra ps more hold margin"
+  }
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent 5 -verbose
 
@@ -525,6 +566,9 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
   incr hold_fixes
 }
 puts "eco: $hold_fixes hold buffers inserted ahead of endpoints"
+if {[llength $hold_extra_pins] > 0} {
+  unset_clock_uncertainty -hold $hold_extra_pins
+}
 rename design_is_routed {}
 rename design_is_routed_saved design_is_routed
 report_worst_slack -max -digits 1

@@ -162,4 +162,4 @@ The pin order of each level is written from its repaired routed database by ``fl
 Known misses
 ------------
 
-No level of the current RTL has passed sign-off, and no top has been laid out with it, so the views below are not fit for a chip's sign-off. On the RTL before the credit mark of the ingest lanes, both slices and both tops gave SIGNOFF PASS, and flat timing of the final revision missed setup by 3.1 ps at SS on slice 3's link loop. No timing view of a top has been written for either revision, because ``write_timing_model`` stopped on the routed top. These misses stand in the project's pending list and the README with their causes. Both levels' timing views rest on the typical-only SRAM models and are estimates where an arc passes through an SRAM.
+On the current RTL both slices and the final revision's top have passed sign-off; the base revision's top has not, so the base revision is not signed off and its top has no views. The final revision's flat timing across both levels misses hold by 5.5 ps at FF on four paths from slice 3's ``rbq_row`` outputs into the rebuild engine's ``rbm_row`` registers, which the top's sign-off run, timed by the slice's views, passes, so the views read these paths at least 9.6 ps more optimistic than flat timing. The final revision's views of both levels have been written. These misses stand in the project's pending list and the README with their causes. Both levels' timing views rest on the typical-only SRAM models and are estimates where an arc passes through an SRAM.

@@ -172,7 +172,7 @@ The base top was started from its floorplan as soon as the base slice's views we
            comment: capacity:23 usage:24 overflow:1
            bbox = (95.1900, 1.1400) - (95.7600, 1.7100) on Layer -
 
-One gcell of M2 in the strip of port buffers under slice 0, among the reread command pins of its third channel, is one track short after ``repair_design`` added 44 buffers and the incremental route ran. Runs r10 and r11 routed the same top with no overflow. The cause was not looked into in this run, and the base top has no route on the current RTL. The final top, started at 08:02 once the base top was placed again, routed globally with no overflow (worst setup -22.7 ps in the flow's own report, which leaves scan enable free) and was in its detailed route when the session's runs were stopped.
+One gcell of M2 in the strip of port buffers under slice 0, among the reread command pins of its third channel, is one track short after ``repair_design`` added 44 buffers and the incremental route ran. Runs r10 and r11 routed the same top with no overflow. The cause was not looked into in this run, and the base top has no route on the current RTL. The final top, started at 08:02 once the base top was placed again, routed globally with no overflow (worst setup -22.7 ps in the flow's own report, which leaves scan enable free) and went on through its detailed route, which stopped at its last allowed iteration (12) with 3 violations, to fill and GDS by 09:53, before the session's runs were stopped. The previous landing of this record said that it was still routing; the route's log shows otherwise.
 
 Top views
 ---------
@@ -181,7 +181,105 @@ The top's hand-off views had stopped in run r12 on ``[ERROR ORD-2018] Pin is not
 
 The same script first failed on the top with ``[ERROR STA-2201] get_property -object_type must be specified with object name argument`` once its inputs were timed from their own clocks (commit da41c11), because ``find_timing_paths`` gives one path a group and some of the top's inputs reach several groups. It now takes the first path with a clock (commit 70b9688). On the floorplan trial the slow view then raised the checks of the 55 ``ahb_*`` inputs, now timed from ``hclk``, by up to 5.1 ps, every other pin was unchanged, and every ``ahb_*`` pin and ``hresetn`` is related to ``hclk``. The slice's slow view from the new script is byte-identical to the old script's.
 
+Final top
+---------
+
+The machine and the build folder lasted into the next working day, so the final top went on from its routed database. Its ECO stage ran from the clone at 7cffb0a, with ``make top-eco VARIANT=final -o top-route`` so that no earlier stage was looked at again. It took 2 hours 20 minutes for three rounds, and the judge's own extraction read:
+
+.. code-block:: text
+
+   round 1: not clean (fast hold -24.0 ps, 1 electrical violations, 1 slew, slow setup -7.3 ps), the next round runs
+   round 2: not clean (fast hold -1.2 ps, slow setup -10.0 ps), the next round runs
+   round 3: slow hold 14.9 ps, fast hold 4.1 ps, slow setup 7.8 ps, fast setup 196.4 ps
+            0 routing violations in 5_route_drc.rpt
+            clean, the rounds after this one are left out
+
+.. code-block:: text
+
+   signoff run signoff/umber_rrs.toml -D variant=final --record     (40 minutes)
+
+   PASS  size         2 of 2 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS umber_rrs-final: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures (written to ``runs/signoff.csv``) are setup +7.8 ps at SS, hold +4.1 ps at FF, 3,428.2 um2 of the top's own cells, 430,598 um of wire and 182.8 mW. The clone has no lock to compare, so its lock check was not applicable; the lock check runs in CI. The picture is ``runs/images/umber_rrs-final-r13-eco.png``.
+
+.. image:: images/umber_rrs-final-r13-eco.png
+
+The project's own checks on the final revision:
+
+- ``make scan-sim VARIANT=final SCAN_STAGE=6_final``: pass, eight chains of 557 to 558 flip-flops, 1,244 shift cycles, no wrong bit.
+- ``make scan-sim-top VARIANT=final SCAN_STAGE=6_final``: pass, nine chains (eight of 2,667 to 2,670 flip-flops through the slices and one of 96 in the top), 5,468 shift cycles, no wrong bit.
+- ``make top-clocks slice-clocks VARIANT=final``: ran; the reports were read for the slice's insertion delay (registers 209.7 to 263.0 ps at FF).
+- ``make flat-timing VARIANT=final``: fails hold at FF in both modes. Setup passes in every pair.
+
+.. code-block:: text
+
+   flat timing, mode func, corner slow
+   worst setup slack 6.2 ps, worst hold slack 14.9 ps
+   flat timing: PASS
+   flat timing, mode func, corner fast
+   worst setup slack 377.6 ps, worst hold slack -5.5 ps
+   flat timing: FAIL, negative hold slack
+   flat timing, mode shift, corner slow
+   worst setup slack 508.9 ps, worst hold slack 28.1 ps
+   flat timing: PASS
+   flat timing, mode shift, corner fast
+   worst setup slack 775.9 ps, worst hold slack -5.5 ps
+   flat timing: FAIL, negative hold slack
+
+   u_slice3/rbq_row[4]$_DFFE_PN_  -> u_rebuild.rbm_row[4]$_DFFE_PP_   -5.5 ps
+   u_slice3/rbq_row[3]$_DFFE_PN_  -> u_rebuild.rbm_row[3]$_DFFE_PP_   -2.2 ps
+   u_slice3/rbq_row[1]$_DFFE_PN_  -> u_rebuild.rbm_row[1]$_DFFE_PP_   -2.0 ps
+   u_slice3/rbq_row[16]$_DFFE_PN_ -> u_rebuild.rbm_row[16]$_DFFE_PP_  -0.8 ps
+
+The launch runs through slice 3's clock arm and its own tree (432.3 ps to the register's clock pin); the capture through the top's east arm, whose leaf ``clkbuf_leaf_37_core_clk_east_arm_net_4_regs`` adds 118.2 ps (537.1 ps), with 15.0 ps of reconvergence credit. The top's sign-off run, which times the slice by its Liberty view, read no hold path under +4.1 ps, so it reads these paths at least 9.6 ps more optimistic than flat timing. A report of the same path on the ECO stage's database with the flow's own extraction and the slice's fast view (a probe outside the Makefile) read +17.7 ps:
+
+.. code-block:: text
+
+                          flow's extraction, view     flat timing (sign-off parasitics)
+   slice 3 clock pin      215.4                       (inside the slice's tree)
+   rbm_row[4]/D           537.4                       531.7
+   leaf input slew        230.6 ps (63.6 fF net from clkbuf_2_0__f_core_clk_east_arm_net_4_regs)
+   rbm_row[4]/CLK         520.0                       537.1
+   slack                  +17.7                       -5.5
+
+Most of the difference is in the capture clock: the east arm's leaf buffer is driven through a slow net, whose delay the two extractions read 17 ps apart. The launch through the slice's view arrives 5.7 ps later than through the slice's netlist. The r12 setup miss on slice 3's link loop is gone on this database. The miss stands in ``signoff/pending``.
+
+Base top's route
+----------------
+
+The base top's global route had stopped on one M2 gcell in the port strip under slice 0 (above). Its cells there were read on the clock tree database: between x = 88 and 104 um and below the slice (y < 3 um) the placement had 67 output and 34 input port buffers, and the clock tree stage added 205 hold buffers and 10 input buffers there; the hold chains that were read lie on paths from input ports to slice 0's pins. The reread command outputs' buffers sit 2 to 5 um west of their ports, so each of those bits crosses the gcell twice (slice pin to buffer, buffer to port). The strip between the die edge and a slice is about 2.5 um high, and the ring kept clear of M1 to M3 round each slice took 0.5 um of it.
+
+Two changes were tried, each as a global route alone on a copy of the clock tree database at 4 threads: M2 keeping all its tracks (``set_global_routing_layer_adjustment M2 0.0``), and the ring narrowed to 0.3 um on the slices' south side. Both routed with no overflow; the second is local to the strip and was taken (commit 59c68ad). With it the base top's clock tree was made again from the placed database and routed globally:
+
+.. code-block:: text
+
+   M2                 875618        208143           23.77%             0 /  0 /  0
+   globalroute__timing__setup__ws -6.85729      (flow's own mode, scan enable free)
+   globalroute__timing__hold__ws   4.90832
+
+The final top of this run was routed with the 0.5 um ring of 7cffb0a, so a rebuild from 59c68ad or later routes it again.
+
+``make top-route VARIANT=base -o top-place`` was then started from the clock tree (the route settings' digest covers ``global_route.tcl``, so the clock tree stage ran again and gave the same tree). At this landing its detailed route was in its second optimization iteration (4,950 violations after the first).
+
+Hand-off views of the final revision
+------------------------------------
+
+``make handoff VARIANT=final`` ran on the signed-off final revision in 6 minutes and ended with every file present and not empty: at the top ``umber_rrs.gds``, ``.lef``, ``_slow.lib``, ``_typical.lib``, ``_fast.lib``, ``.v``, ``.pg.v``, three SPEF files, ``_func.sdc``, ``_shift.sdc`` and ``.pins`` (2,824 pins: north 936, south 1,632, east 142, west 114), and the same thirteen files of the slice. ``write_timing_model`` wrote all three corners of the top with no ORD-2018; each corner's run raised 2,848 check values by the derates. In the fast view every timing arc of the 55 ``ahb_*`` pins is related to ``hclk``, and the slow view of a trial run before it read the same. So the error of run r12 did not come back on this routed and repaired top. Its cause is still not known: r12's database was lost with that machine, and this run changed neither the tool nor the script's call of ``write_timing_model``.
+
+The same runs warned ``[WARNING STA-0138] clock arg 'NULL' clock not found`` twice in each corner's run. A probe showed that the paths from ``core_rst_n`` and ``hresetn`` into their synchronizers have no start clock, and that ``abstract.tcl`` then sets their input delay with a clock of ``NULL`` because it checks for an empty name only. Their margins are then read as for an unconstrained input, which they are, so the views are as they would be without the call; the script was not changed in this run, because a change would write the slices' views again.
+
+The three SPEF files of each level are byte-identical copies of the sign-off run's SS, TT and FF parasitics, which are identical to each other.
+
 Not run
 -------
 
-No top was routed in this run, so neither top has been signed off on the current RTL, and ``make handoff``, flat timing, the tops' scan shift simulations and compare-revisions were not run.
+On the base top of the current RTL: its route to the end, the ECO stage, sign-off, flat timing, its scan shift simulation, ``make handoff`` and compare-revisions. On the final top: ``make top-eco-hold`` (commit 44509d4), which repairs the ``rbm_row`` registers' hold with 25 ps more margin, was started from the signed-off database at this landing and has no result yet; sign-off and flat timing have to run again after it. Before it, the signed-off database stays in ``build/final/umber_rrs_eco``, and a clean round moves it to ``build/final/umber_rrs_eco_before_hold``.

@@ -6,29 +6,29 @@ Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16
 
 ## Status
 
-The RTL changed at commit 40cc9c6. An ingest lane now marks a host header as sent against a credit only when `ch_admit` was high at an edge before the one that took the header, so that a header sent just before its credit no longer takes it (interface document, Channel read streams). Every layout made before that commit is of the earlier RTL. Run r13 (`runs/r13-credit-mark-rebuild.rst`) lays both revisions out again. Neither top of the current RTL is signed off, so the design is not signed off and release 1.0 is not made.
+The RTL changed at commit 40cc9c6. An ingest lane now marks a host header as sent against a credit only when `ch_admit` was high at an edge before the one that took the header, so that a header sent just before its credit no longer takes it (interface document, Channel read streams). Every layout made before that commit is of the earlier RTL. Run r13 (`runs/r13-credit-mark-rebuild.rst`) lays both revisions out again. On the current RTL both slices and the final top give SIGNOFF PASS; the final revision's flat timing misses hold by 5.5 ps, and the base top is in its route (r13, flow of commit 59c68ad). The design is therefore not signed off, and release 1.0 is not made.
 
 | Level and revision | Current RTL | Earlier RTL |
 | --- | --- | --- |
 | `umber_slice-base` | **SIGNOFF PASS** (r13 second pass, flow of commit 7cffb0a, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass | SIGNOFF PASS (r11) |
-| `umber_rrs-base` | global route stopped on one M2 gcell over capacity (GRT-0232) in r13 | SIGNOFF PASS (r12; setup +0.98 ps, hold +5.1 ps); flat timing passes |
+| `umber_rrs-base` | global route with no overflow after commit 59c68ad (r13); in its detailed route at this commit, not signed off | SIGNOFF PASS (r12; setup +0.98 ps, hold +5.1 ps); flat timing passes |
 | `umber_slice-final` | **SIGNOFF PASS** (r13 second pass, flow of commit 7cffb0a, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); reset simulation passes | SIGNOFF PASS (r11) |
-| `umber_rrs-final` | in its detailed route when the session's runs were stopped (r13) | SIGNOFF PASS (r12; setup +7.2 ps, hold +5.2 ps); flat timing fails setup by 3.1 ps at SS in func on slice 3's link loop |
+| `umber_rrs-final` | **SIGNOFF PASS** (r13, flow of commit 7cffb0a, ECO stage clean at its third round, 28 checks; setup +7.8 ps, hold +4.1 ps); scan shift simulations of slice and top pass; flat timing fails hold by 5.5 ps at FF (listed in `signoff/pending`); `make handoff` writes every view | SIGNOFF PASS (r12; setup +7.2 ps, hold +5.2 ps); flat timing fails setup by 3.1 ps at SS in func on slice 3's link loop |
 
-`make handoff` has written the slices' views (run r7) but no view of a top: on r12's routed top, OpenROAD's `write_timing_model` stopped with `[ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm`, and trial tops at floorplan and placement in r13 did not reproduce it. One revision's `make signoff` from a clean checkout takes more than one working day of this machine (slice to its views about 2 hours, the top to its route about 4 hours, two or three top ECO rounds of about an hour each, then the top's sign-off run), so a top is signed off only when a build folder lasts into a later session.
+`make handoff VARIANT=final` wrote every view of both levels of the final revision from its signed-off databases in r13, and `write_timing_model` raised no ORD-2018 on that routed top; the error of run r12 was not reproduced and its cause is not known. The base revision's views of the current RTL wait for its top. One revision's `make signoff` from a clean checkout takes more than one working day of this machine (slice to its views about 2 hours, the top to its route about 4 hours, two or three top ECO rounds of about an hour each, then the top's sign-off run), so a top is signed off only when a build folder lasts into a later session.
 
 Each figure below names the run that measured it (records in `runs/`). Runs up to r12 used the earlier RTL, whose slices' sign-off figures are those of r6 and whose tops' are those of r12 unless a row names r8.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, slice | 850 MHz (1.176 ns) at SS, uncertainty 35 ps | worst setup +5.0 ps base, +4.9 ps final (sign-off) | r13 |
-| Core clock, top | as above | setup +0.98 ps base, +7.2 ps final (sign-off) | r12 |
-| Hold at FF | no violation | slice +5.3 ps base, +4.9 ps final (r13, sign-off); top +5.1 ps base, +5.2 ps final (sign-off) | r13, r6, r12 |
+| Core clock, top | as above | setup +7.8 ps final (r13, sign-off); base not yet signed off on the current RTL (+0.98 ps in r12) | r13, r12 |
+| Hold at FF | no violation | slice +5.3 ps base, +4.9 ps final (r13, sign-off); top +4.1 ps final (r13, sign-off), base +5.1 ps in r12 (sign-off) | r13, r12 |
 | Hold buffers | (utilization) | slice 1,880 in r5 and r6 before the ECO stage's 107; top 2,570 at the tree, 52 at global route and 426 in the three ECO rounds (r7 and r8) | r6, r8 |
-| Flat timing across both levels | no violation | base passes in func and shift at SS and FF (setup +11.2 ps, hold +2.8 ps); final setup -3.1 ps at SS in func on slice 3's link loop, the other three pairs pass | r12 |
-| Port registers near the mean (design review finding 10) | within 5% of the period at every corner | slice 27.4 ps base, 35.6 ps final at SS against 58.8 (r13, sign-off); top: every port-skew item passes (sign-off) | r13, r6, r8 |
-| Clock slew | 60 ps at TT | slice 42.7 ps base, 54.6 ps final (r13, sign-off); top passes (sign-off) | r13, r6, r8 |
-| Signal slew | 320 ps | slice passes (sign-off); both tops pass (sign-off electrical) | r6, r12 |
+| Flat timing across both levels | no violation | final: hold -5.5 ps at FF in func and shift, from slice 3's rbq_row registers into the rebuild engine's rbm_row registers; setup passes in all four pairs (+6.2 ps at SS in func). Base on the earlier RTL passed (setup +11.2 ps, hold +2.8 ps) | r13, r12 |
+| Port registers near the mean (design review finding 10) | within 5% of the period at every corner | slice 27.4 ps base, 35.6 ps final at SS against 58.8 (r13, sign-off); top: every port-skew item passes (sign-off; final r13, base r12) | r13, r12 |
+| Clock slew | 60 ps at TT | slice 42.7 ps base, 54.6 ps final (r13, sign-off); top passes (sign-off; final r13, base r12) | r13, r12 |
+| Signal slew | 320 ps | both slices and the final top pass (r13, sign-off electrical); base top passed in r12 | r13, r12 |
 | Fabric clock | 400 MHz, asynchronous | crossing bounded by set_max_delay 1.176 ns; port skew passes | r3 |
 | Modes | func and shift | both judged by sign-off at SS, TT and FF | r6, r3 |
 | Cells per slice | about 22,000 | 22,022 base and 24,041 final at synthesis, within the size check's 1.5 times 22,000 (sign-off size passes); 25,364 base routed and repaired in r6 | r13, r6 |
@@ -39,23 +39,24 @@ Each figure below names the run that measured it (records in `runs/`). Runs up t
 | Channels between slices | at most 12 um | 10.03 um; 5.028 um between slice 3 and the accumulators | r4 |
 | SLVT share | at most 25% of cells | slice 13.7% base, 10.8% final; top 8.0% after the ECO stage | r6, r8 |
 | Routing layers | slice M1 to M6, top M7, power M8 and M9 | as set; no signal wire above them | r6, r3 |
-| Detailed routing | no violation | slice 0, both revisions (sign-off); both tops 0 (sign-off routing) | r6, r12 |
-| DRC and LVS | clean | slice pass, both revisions (sign-off); both tops pass (sign-off drc and lvs) | r6, r12 |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.485% base, 0.485% final (sign-off); top 1.15% VDD, 0.95% VSS with the bump sources (sign-off) | r6, r8 |
+| Detailed routing | no violation | both slices and the final top pass (r13, sign-off routing); base top passed in r12 | r13, r12 |
+| DRC and LVS | clean | both slices and the final top pass (r13, sign-off drc and lvs); base top passed in r12 | r13, r12 |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.485% base, 0.485% final (sign-off); top 1.15% VDD, 0.95% VSS with the bump sources (r8, sign-off); the final top's ir check passes (r13) | r6, r8, r13 |
 | Soft codeword at a decoder port | 432 cycles | 432 | bench |
 | Grant to first beat | at most 6 cycles | the RTL assertion holds in every bench run; port turnaround 6 cycles | bench |
 | Protocol models | pass | tag lifecycle 1,337,420 states, pipeline 420,049 states, final revision's ageing 187,694 states, no error | make model |
 | Testbench, coverage, mutants | pass | 12 of 12 runs, one of which also sweeps a host header across its credit's pulse (commit 25b844f); lines 99.70%, branches 99.65%; mutants 27 of 30 and 16 of 20 at the top (r3's check), 27 of 30 and 17 of 20 over the base slice's modules, 28 of 30 and 15 of 20 over the final slice's (sign-off) | bench, r6 |
 | Gate-level bench | pass | slice: 24 of 24 items, both revisions; top: 24 of 24 items, both revisions (sign-off) | r6, r8, r9 |
 | Four-state reset simulation | no control output unknown after reset | pass, both revisions (223 cycles) | r13 |
-| Scan shift, every chain | no wrong bit | pass on r13's repaired base slice (eight chains of 523 to 524 flip-flops) and on r6's repaired slices (eight chains of 521 to 522 flip-flops base, 556 to 557 final) and on r8's repaired base top (5,168 shift cycles) | r13, r6, r8 |
+| Scan shift, every chain | no wrong bit | pass on r13's repaired slices (eight chains of 523 to 524 flip-flops base, 557 to 558 final) and on r13's repaired final top (nine chains, 5,468 shift cycles); the base top of the current RTL not yet run | r13 |
 
 ## Open items and known weaknesses
 
 - The first pass of r13 failed the base slice's port skew (71.6 ps against 58.8 ps, the link output stage's gated registers) and the final slice's setup (-20.7 ps on the sequencer's clock gate enables after the second ECO round's route). Commit 7cffb0a moves late gates of port registers up the clock tree and ends the slice's ECO stage with a threshold voltage pass, and both slices then passed (port skew 27.4 and 35.6 ps, setup +5.0 and +4.9 ps).
-- The base top's global route of r13 stopped on one M2 gcell over capacity (24 of 23 tracks) in the port buffer strip under slice 0, after `repair_design` added 44 buffers. Runs r10 and r11 routed the same top with no overflow. The cause has not been looked into.
-- Both tops of the current RTL still have to be laid out, signed off and checked by flat timing, the scan shift and reset simulations and compare-revisions. On the earlier RTL the final revision's flat timing missed setup by 3.1 ps at SS in func on slice 3's link loop, where the top's own run passed by the slice's views (listed in `signoff/pending`), and the base top's sign-off setup slack was +0.98 ps.
-- No hand-off view of a top exists, so `make release` cannot end. The cause of r12's ORD-2018 in `write_timing_model` is not known. Trial tops at floorplan and placement, with propagated clocks and with slice views that carry clock tree paths, wrote their views without it, so it comes from the routed and repaired top. Since commits da41c11 and 70b9688 each input's derate margin is read against its own clock, which on the trial floorplan raised the checks of the `ahb_*` inputs, now on `hclk`, by up to 5.1 ps.
+- The base top's global route of r13 stopped on one M2 gcell over capacity (24 of 23 tracks) in the port strip under slice 0, where the clock tree stage had put 205 hold buffers among the port buffers. Commit 59c68ad narrows the ring kept clear of M1 to M3 to 0.3 um on the slices' south side, and the base top then routed globally with no overflow. Its detailed route, ECO stage, sign-off, flat timing, scan shift simulation, `make handoff` and compare-revisions are still to run on the current RTL. The final top of r13 was routed with the earlier 0.5 um ring, so a rebuild from 59c68ad routes it again.
+- Flat timing of the final revision misses hold by 5.5 ps at FF, in func and shift, on four paths from slice 3's `rbq_row` registers into the rebuild engine's `rbm_row` registers (listed in `signoff/pending`). The top's sign-off run, which times the slices by their views, read no hold path under +4.1 ps, and the ECO stage's extraction read the worst of them at +17.7 ps; most of the difference is in the capture clock, whose leaf buffer is driven through a net with a 230.6 ps slew at FF. `make top-eco-hold` (commit 44509d4) repairs those registers' hold with 25 ps more margin in one more ECO round, and the top's sign-off and flat timing then have to run again. It was started on the final top at this commit and has no result yet. The change is in `eco.tcl`, which the slice's ECO digest covers, so the next `make signoff` runs the slice's ECO stage again although the option acts only where `ECO_HOLD_EXTRA` is set, and `make signoff` does not yet call the new round. The base top has no flat timing on the current RTL, and its `rbm_row` paths may miss the same way.
+- `make handoff` wrote every view of the final revision. The error of run r12 (ORD-2018 in `write_timing_model` on the routed top) was not reproduced on r13's final top, and its cause is not known. `abstract.tcl` sets the input delay of `core_rst_n` and `hresetn`, whose paths have no start clock, with a clock of `NULL` (STA-0138 warnings); the views are as without that call.
+- The three SPEF files of each level in the hand-off are identical, because the sign-off run's SS, TT and FF parasitics are identical.
 - The gate climb of commit 7cffb0a has been judged only on the base slice's clock tree by placement estimates. It also acts at the top, where no run has used it.
 - The slices' Liberty views, written by OpenROAD's `write_timing_model`, leave the constraints' derates out and carry no slew limit, and their checks are single values at a zero input slew. Each input's setup and hold check is raised by what the derates cost its worst path inside the slice, and the top's constraints set the slew limit at the slices' pins.
 - The top's ECO rounds judge repairs by placement estimates before their routes, and a route moves the slice links' loop and long nets' slew from what the repair expected. The threshold voltage pass after the last route is exact but can only swap cells.
@@ -91,6 +92,7 @@ The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), 
 | `make flat-timing` | Setup and hold across both levels in both modes, from the final netlists and per-corner parasitics that the two `signoff run`s wrote (run it after them). |
 | `make flat-timing-bad` | The flat timing check's own bad case: the top's parasitics without one net, which must fail. |
 | `make slice-eco`, `make top-eco` | Timing repair on a level's routed database, in `build/<level>_eco`, whose result the views, the top and sign-off take: two rounds on the slice. On the top, up to four rounds, ending at the first that is clean by its own extraction and route (`flow/scripts/eco_judge.tcl`): the first, second and fourth repair hold and slew before their routes (slew chains of at most 70 um, also for a long net whose driver was resized, the fourth counting pins over 80% of the limit) and setup after them by threshold voltage alone, and the third repairs setup before its route. |
+| `make top-eco-hold` | One more top ECO round from the stage's result, which repairs hold at the clock pins of `TOP_HOLD_EXTRA` with extra margin (the rebuild engine's `rbm_row` registers, 25 ps), for misses that flat timing finds; run after `make flat-timing`, then sign-off and flat timing again. |
 | `make VARIANT=final ...` | Any target for the final revision, built in `build/final` with `UMBER_FINAL` defined and the base revision's pins. |
 | `make slice-grt`, `make top-grt` | A level through its clock tree and global route, where a change is judged before detailed routing. |
 | `make compare-revisions` | Outline, pins and macros of the two revisions' routed databases at both levels; `make compare-revisions-bad` is its own bad case. |

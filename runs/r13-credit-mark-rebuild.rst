@@ -268,7 +268,9 @@ Two changes were tried, each as a global route alone on a copy of the clock tree
 
 The final top of this run was routed with the 0.5 um ring of 7cffb0a, so a rebuild from 59c68ad or later routes it again.
 
-``make top-route VARIANT=base -o top-place`` was then started from the clock tree (the route settings' digest covers ``global_route.tcl``, so the clock tree stage ran again and gave the same tree). At this landing its detailed route was in its second optimization iteration (4,950 violations after the first).
+``make top-route VARIANT=base -o top-place`` was then started from the clock tree (the route settings' digest covers ``global_route.tcl``, so the clock tree stage ran again and gave the same tree). Its detailed route stopped at its last allowed iteration (12) with 3 violations, and fill and GDS followed (the whole stage from the clock tree took 1 hour 16 minutes). The flow's final report read setup -47.5 ps and hold -13.7 ps on its own extraction in its own mode, which leaves scan enable free; the ECO stage works from there. ``make top-eco VARIANT=base -o top-route`` was started at 15:32 and had no result at this landing.
+
+.. image:: images/umber_rrs-base-r13-route.png
 
 Hand-off views of the final revision
 ------------------------------------

@@ -383,11 +383,11 @@ Every run that decided something, newest last. Slack is the worst setup slack at
    * - r13, tops
      - 7cffb0a (final top to its ECO stage), 59c68ad (base top from its clock tree)
      - ``umber_rrs``
-     - final: ECO stage clean at its third round (judge), SIGNOFF PASS (28 checks), flat timing fails hold at FF (-5.5 ps), ``make handoff`` writes every view; base: global route with no overflow after the south ring was narrowed, detailed route running at this commit
+     - final: ECO stage clean at its third round (judge), SIGNOFF PASS (28 checks), flat timing fails hold at FF (-5.5 ps), ``make handoff`` writes every view; base: global route with no overflow after the south ring was narrowed, detailed route to its last allowed iteration (3 violations), fill and GDS; ECO stage started
      - +7.8 final (sign-off); -6.9 base at global route (flow's report, scan enable free)
      - not read
      - +4.1 final (sign-off); +4.9 base at global route
      - 0 both
-     - final 0 after the ECO stage (sign-off routing, drc and lvs pass); base not reached
+     - final 0 after the ECO stage (sign-off routing, drc and lvs pass); base 3 before its ECO stage
      - 19,157 final at synthesis
      - not measured

@@ -6,12 +6,12 @@ Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16
 
 ## Status
 
-The RTL changed at commit 40cc9c6. An ingest lane now marks a host header as sent against a credit only when `ch_admit` was high at an edge before the one that took the header, so that a header sent just before its credit no longer takes it (interface document, Channel read streams). Every layout made before that commit is of the earlier RTL. Run r13 (`runs/r13-credit-mark-rebuild.rst`) lays both revisions out again. On the current RTL both slices and the final top give SIGNOFF PASS; the final revision's flat timing misses hold by 5.5 ps, and the base top is in its route (r13, flow of commit 59c68ad). The design is therefore not signed off, and release 1.0 is not made.
+The RTL changed at commit 40cc9c6. An ingest lane now marks a host header as sent against a credit only when `ch_admit` was high at an edge before the one that took the header, so that a header sent just before its credit no longer takes it (interface document, Channel read streams). Every layout made before that commit is of the earlier RTL. Run r13 (`runs/r13-credit-mark-rebuild.rst`) lays both revisions out again. On the current RTL both slices and the final top give SIGNOFF PASS; the final revision's flat timing misses hold by 5.5 ps, and the base top is routed and in its ECO stage (r13, flow of commit 59c68ad). The design is therefore not signed off, and release 1.0 is not made.
 
 | Level and revision | Current RTL | Earlier RTL |
 | --- | --- | --- |
 | `umber_slice-base` | **SIGNOFF PASS** (r13 second pass, flow of commit 7cffb0a, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass | SIGNOFF PASS (r11) |
-| `umber_rrs-base` | global route with no overflow after commit 59c68ad (r13); in its detailed route at this commit, not signed off | SIGNOFF PASS (r12; setup +0.98 ps, hold +5.1 ps); flat timing passes |
+| `umber_rrs-base` | routed after commit 59c68ad (r13, 3 route violations left for the ECO stage); its ECO stage had no result at this commit; not signed off | SIGNOFF PASS (r12; setup +0.98 ps, hold +5.1 ps); flat timing passes |
 | `umber_slice-final` | **SIGNOFF PASS** (r13 second pass, flow of commit 7cffb0a, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); reset simulation passes | SIGNOFF PASS (r11) |
 | `umber_rrs-final` | **SIGNOFF PASS** (r13, flow of commit 7cffb0a, ECO stage clean at its third round, 28 checks; setup +7.8 ps, hold +4.1 ps); scan shift simulations of slice and top pass; flat timing fails hold by 5.5 ps at FF (listed in `signoff/pending`); `make handoff` writes every view | SIGNOFF PASS (r12; setup +7.2 ps, hold +5.2 ps); flat timing fails setup by 3.1 ps at SS in func on slice 3's link loop |
 
@@ -53,7 +53,7 @@ Each figure below names the run that measured it (records in `runs/`). Runs up t
 ## Open items and known weaknesses
 
 - The first pass of r13 failed the base slice's port skew (71.6 ps against 58.8 ps, the link output stage's gated registers) and the final slice's setup (-20.7 ps on the sequencer's clock gate enables after the second ECO round's route). Commit 7cffb0a moves late gates of port registers up the clock tree and ends the slice's ECO stage with a threshold voltage pass, and both slices then passed (port skew 27.4 and 35.6 ps, setup +5.0 and +4.9 ps).
-- The base top's global route of r13 stopped on one M2 gcell over capacity (24 of 23 tracks) in the port strip under slice 0, where the clock tree stage had put 205 hold buffers among the port buffers. Commit 59c68ad narrows the ring kept clear of M1 to M3 to 0.3 um on the slices' south side, and the base top then routed globally with no overflow. Its detailed route, ECO stage, sign-off, flat timing, scan shift simulation, `make handoff` and compare-revisions are still to run on the current RTL. The final top of r13 was routed with the earlier 0.5 um ring, so a rebuild from 59c68ad routes it again.
+- The base top's global route of r13 stopped on one M2 gcell over capacity (24 of 23 tracks) in the port strip under slice 0, where the clock tree stage had put 205 hold buffers among the port buffers. Commit 59c68ad narrows the ring kept clear of M1 to M3 to 0.3 um on the slices' south side, and the base top then routed globally with no overflow. Its ECO stage, sign-off, flat timing, scan shift simulation, `make handoff` and compare-revisions are still to run on the current RTL. The final top of r13 was routed with the earlier 0.5 um ring, so a rebuild from 59c68ad routes it again.
 - Flat timing of the final revision misses hold by 5.5 ps at FF, in func and shift, on four paths from slice 3's `rbq_row` registers into the rebuild engine's `rbm_row` registers (listed in `signoff/pending`). The top's sign-off run, which times the slices by their views, read no hold path under +4.1 ps, and the ECO stage's extraction read the worst of them at +17.7 ps; most of the difference is in the capture clock, whose leaf buffer is driven through a net with a 230.6 ps slew at FF. `make top-eco-hold` (commit 44509d4) repairs those registers' hold with 25 ps more margin in one more ECO round, and the top's sign-off and flat timing then have to run again. It was started on the final top at this commit and has no result yet. The change is in `eco.tcl`, which the slice's ECO digest covers, so the next `make signoff` runs the slice's ECO stage again although the option acts only where `ECO_HOLD_EXTRA` is set, and `make signoff` does not yet call the new round. The base top has no flat timing on the current RTL, and its `rbm_row` paths may miss the same way.
 - `make handoff` wrote every view of the final revision. The error of run r12 (ORD-2018 in `write_timing_model` on the routed top) was not reproduced on r13's final top, and its cause is not known. `abstract.tcl` sets the input delay of `core_rst_n` and `hresetn`, whose paths have no start clock, with a clock of `NULL` (STA-0138 warnings); the views are as without that call.
 - The three SPEF files of each level in the hand-off are identical, because the sign-off run's SS, TT and FF parasitics are identical.

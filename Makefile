@@ -349,16 +349,29 @@ top-eco: top-route
 # build/umber_rrs_eco_before_hold. Sign-off and flat timing then run again.
 TOP_HOLD_EXTRA ?= u_rebuild.rbm_row*/CLK 25
 top_hold_round = $(top_eco_route) ECO_SETUP_MARGIN=-1176 ECO_HOLD_EXTRA='$(TOP_HOLD_EXTRA)'
-.PHONY: top-eco-hold
+top_hold = $(BUILD)/umber_rrs_eco_hold
+# the hold round's folder, judged clean, becomes the stage's
+take_hold_round = rm -rf $(BUILD)/umber_rrs_eco_before_hold && mv $(BUILD)/umber_rrs_eco $(BUILD)/umber_rrs_eco_before_hold && \
+  mv $(1) $(BUILD)/umber_rrs_eco
+.PHONY: top-eco-hold top-eco-hold-slew
 top-eco-hold:
-	$(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco_hold,$(top_final)/6_final,$(top_hold_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco_hold)) && \
-	$(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco_hold)
-	if [ -f $(BUILD)/umber_rrs_eco_hold/results/eco_clean.txt ]; then \
-	  rm -rf $(BUILD)/umber_rrs_eco_before_hold && mv $(BUILD)/umber_rrs_eco $(BUILD)/umber_rrs_eco_before_hold && \
-	  mv $(BUILD)/umber_rrs_eco_hold $(BUILD)/umber_rrs_eco; \
-	else echo "umber_rrs: the hold round is not clean, the ECO stage's result stays"; exit 1; fi
+	$(call eco_round,$(top_flow),$(top_hold),$(top_final)/6_final,$(top_hold_round),$(call eco_vt_pass,$(top_flow),$(top_hold))) && \
+	$(call eco_judge,$(top_flow),$(top_hold))
+	if [ -f $(top_hold)/results/eco_clean.txt ]; then $(call take_hold_round,$(top_hold)); \
+	else $(MAKE) top-eco-hold-slew; fi
 	$(top_flow) $(call eco_folders,$(BUILD)/umber_rrs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/save_layout.tcl \
 	  LAYOUT_DB=6_final.odb RUN_LOG_NAME_STEM=layout_image_6_final run
+
+# The final top's hold round of r13 left one pin over the slew limit (348.5
+# ps) and two M3 spacing violations against slice 2's ring after its route,
+# so a hold round that is not clean is followed by the last slew round of
+# make top-eco on its result, and the stage's result stays if that one is not
+# clean either.
+top-eco-hold-slew:
+	$(call eco_round,$(top_flow),$(top_hold)2,$(top_hold)/results/6_final,$(top_last_slew_round),$(call eco_vt_pass,$(top_flow),$(top_hold)2)) && \
+	$(call eco_judge,$(top_flow),$(top_hold)2)
+	if [ -f $(top_hold)2/results/eco_clean.txt ]; then $(call take_hold_round,$(top_hold)2); \
+	else echo "umber_rrs: the hold rounds are not clean, the ECO stage's result stays"; exit 1; fi
 
 # checks of every landing, in two branches side by side: the function checks
 # at 6 threads, and the slice through global placement at NUM_CORES with the

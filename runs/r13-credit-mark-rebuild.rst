@@ -156,7 +156,7 @@ The final slice passed too, with its run slowed by the final top's route beside 
 
    port_skew/func/SS/core_clk: 0.035587 ns (at most 0.0588), u_reread.rr_cmd[252]$_DFFE_PP_/CLK at 0.3645, mean 0.4001; 0 of 739 port registers over
 
-Its sign-off figures are setup +4.9 ps at SS, hold +4.9 ps at FF, clock slew 54.6 ps at TT, 3,929.6 um2 of cells and 39.6 mW. The final slice's scan shift simulation was not run.
+Its sign-off figures are setup +4.9 ps at SS, hold +4.9 ps at FF, clock slew 54.6 ps at TT, 3,929.6 um2 of cells and 39.6 mW. Its scan shift simulation ran on the next day (below).
 
 Top
 ---
@@ -253,6 +253,23 @@ The launch runs through slice 3's clock arm and its own tree (432.3 ps to the re
 
 Most of the difference is in the capture clock: the east arm's leaf buffer is driven through a slow net, whose delay the two extractions read 17 ps apart. The launch through the slice's view arrives 5.7 ps later than through the slice's netlist. The r12 setup miss on slice 3's link loop is gone on this database. The miss stands in ``signoff/pending``.
 
+Final top's hold round
+----------------------
+
+``make top-eco-hold VARIANT=final`` (commit 44509d4) ran one more ECO round from the signed-off database, in which the 18 clock pins of ``u_rebuild.rbm_row*`` got 25 ps more hold uncertainty during the hold repair. The repair found 31 endpoints short of its margins and inserted 48 hold buffers; 167 nets were routed again, and the route stopped at its 25th iteration with 2 violations. It took 52 minutes. The judge:
+
+.. code-block:: text
+
+   eco_judge: slow hold 15.1 ps
+   eco_judge: fast hold 4.7 ps
+   eco_judge: slow setup 7.8 ps
+   eco_judge: 1 pins over the slew limit          (_25076_/B, 348.5 ps against 320 ps)
+   eco_judge: 2 routing violations in 5_route_drc.rpt
+              (M3 spacing of net7909 against slice 2's ring, at y = 111.524 um)
+   eco_judge: not clean (1 electrical violations, 1 slew, 2 routing violations)
+
+So the signed-off database stayed the stage's result. On the round's own database a probe read the ``rbm_row`` hold paths at FF with the flow's extraction at +40.6 to +52.2 ps (``rbm_row[4]`` +42.0 ps, from +17.7 ps), which is 24.3 ps more than before on the worst path of flat timing; flat timing itself was not run on it. Commit 3856ccb makes a hold round that is not clean go on with the last slew round of ``make top-eco`` on its result (``make top-eco-hold-slew``), and that round was started on the final top at 15:57; it had no result at this landing.
+
 Base top's route
 ----------------
 
@@ -284,4 +301,4 @@ The three SPEF files of each level are byte-identical copies of the sign-off run
 Not run
 -------
 
-On the base top of the current RTL: its route to the end, the ECO stage, sign-off, flat timing, its scan shift simulation, ``make handoff`` and compare-revisions. On the final top: ``make top-eco-hold`` (commit 44509d4), which repairs the ``rbm_row`` registers' hold with 25 ps more margin, was started from the signed-off database at this landing and has no result yet; sign-off and flat timing have to run again after it. Before it, the signed-off database stays in ``build/final/umber_rrs_eco``, and a clean round moves it to ``build/final/umber_rrs_eco_before_hold``.
+On the base top of the current RTL: its route to the end, the ECO stage, sign-off, flat timing, its scan shift simulation, ``make handoff`` and compare-revisions. On the final top, the sign-off and flat timing of a hold round (below).

@@ -54,7 +54,7 @@ Each figure below names the run that measured it (records in `runs/`). Runs up t
 
 - The first pass of r13 failed the base slice's port skew (71.6 ps against 58.8 ps, the link output stage's gated registers) and the final slice's setup (-20.7 ps on the sequencer's clock gate enables after the second ECO round's route). Commit 7cffb0a moves late gates of port registers up the clock tree and ends the slice's ECO stage with a threshold voltage pass, and both slices then passed (port skew 27.4 and 35.6 ps, setup +5.0 and +4.9 ps).
 - The base top's global route of r13 stopped on one M2 gcell over capacity (24 of 23 tracks) in the port strip under slice 0, where the clock tree stage had put 205 hold buffers among the port buffers. Commit 59c68ad narrows the ring kept clear of M1 to M3 to 0.3 um on the slices' south side, and the base top then routed globally with no overflow. Its ECO stage, sign-off, flat timing, scan shift simulation, `make handoff` and compare-revisions are still to run on the current RTL. The final top of r13 was routed with the earlier 0.5 um ring, so a rebuild from 59c68ad routes it again.
-- Flat timing of the final revision misses hold by 5.5 ps at FF, in func and shift, on four paths from slice 3's `rbq_row` registers into the rebuild engine's `rbm_row` registers (listed in `signoff/pending`). The top's sign-off run, which times the slices by their views, read no hold path under +4.1 ps, and the ECO stage's extraction read the worst of them at +17.7 ps; most of the difference is in the capture clock, whose leaf buffer is driven through a net with a 230.6 ps slew at FF. `make top-eco-hold` (commit 44509d4) repairs those registers' hold with 25 ps more margin in one more ECO round, and the top's sign-off and flat timing then have to run again. It was started on the final top at this commit and has no result yet. The change is in `eco.tcl`, which the slice's ECO digest covers, so the next `make signoff` runs the slice's ECO stage again although the option acts only where `ECO_HOLD_EXTRA` is set, and `make signoff` does not yet call the new round. The base top has no flat timing on the current RTL, and its `rbm_row` paths may miss the same way.
+- Flat timing of the final revision misses hold by 5.5 ps at FF, in func and shift, on four paths from slice 3's `rbq_row` registers into the rebuild engine's `rbm_row` registers (listed in `signoff/pending`). The top's sign-off run, which times the slices by their views, read no hold path under +4.1 ps, and the ECO stage's extraction read the worst of them at +17.7 ps; most of the difference is in the capture clock, whose leaf buffer is driven through a net with a 230.6 ps slew at FF. `make top-eco-hold` (commit 44509d4) repairs those registers' hold with 25 ps more margin in one more ECO round, and the top's sign-off and flat timing then have to run again. On the final top of r13 that round raised the worst of those paths by 24.3 ps by the stage's extraction, but was not clean (one pin at 348.5 ps against the 320 ps slew limit, two M3 spacing violations against slice 2's ring), so the signed-off database stays; commit 3856ccb follows such a round with the last slew round, which was started on the final top and has no result at this commit. The change is in `eco.tcl`, which the slice's ECO digest covers, so the next `make signoff` runs the slice's ECO stage again although the option acts only where `ECO_HOLD_EXTRA` is set, and `make signoff` does not yet call the new round. The base top has no flat timing on the current RTL, and its `rbm_row` paths may miss the same way.
 - `make handoff` wrote every view of the final revision. The error of run r12 (ORD-2018 in `write_timing_model` on the routed top) was not reproduced on r13's final top, and its cause is not known. `abstract.tcl` sets the input delay of `core_rst_n` and `hresetn`, whose paths have no start clock, with a clock of `NULL` (STA-0138 warnings); the views are as without that call.
 - The three SPEF files of each level in the hand-off are identical, because the sign-off run's SS, TT and FF parasitics are identical.
 - The gate climb of commit 7cffb0a has been judged only on the base slice's clock tree by placement estimates. It also acts at the top, where no run has used it.

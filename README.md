@@ -92,7 +92,7 @@ The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), 
 | `make flat-timing` | Setup and hold across both levels in both modes, from the final netlists and per-corner parasitics that the two `signoff run`s wrote (run it after them). |
 | `make flat-timing-bad` | The flat timing check's own bad case: the top's parasitics without one net, which must fail. |
 | `make slice-eco`, `make top-eco` | Timing repair on a level's routed database, in `build/<level>_eco`, whose result the views, the top and sign-off take: two rounds on the slice. On the top, up to four rounds, ending at the first that is clean by its own extraction and route (`flow/scripts/eco_judge.tcl`): the first, second and fourth repair hold and slew before their routes (slew chains of at most 70 um, also for a long net whose driver was resized, the fourth counting pins over 80% of the limit) and setup after them by threshold voltage alone, and the third repairs setup before its route. |
-| `make top-eco-hold` | One more top ECO round from the stage's result, which repairs hold at the clock pins of `TOP_HOLD_EXTRA` with extra margin (the rebuild engine's `rbm_row` registers, 25 ps), for misses that flat timing finds; run after `make flat-timing`, then sign-off and flat timing again. |
+| `make top-eco-hold` | One more top ECO round from the stage's result, which repairs hold at the clock pins of `TOP_HOLD_EXTRA` with extra margin (the rebuild engine's `rbm_row` registers, 25 ps), for misses that flat timing finds, followed by the last slew round if it is not clean (`make top-eco-hold-slew`); its result replaces the stage's only when clean; run after `make flat-timing`, then sign-off and flat timing again. |
 | `make VARIANT=final ...` | Any target for the final revision, built in `build/final` with `UMBER_FINAL` defined and the base revision's pins. |
 | `make slice-grt`, `make top-grt` | A level through its clock tree and global route, where a change is judged before detailed routing. |
 | `make compare-revisions` | Outline, pins and macros of the two revisions' routed databases at both levels; `make compare-revisions-bad` is its own bad case. |

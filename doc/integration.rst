@@ -145,7 +145,7 @@ Hand-off views
 
 The SRAM models have a typical view only. Arcs that pass through an SRAM are derated by 10% and should be read as estimates.
 
-The Liberty views are written by OpenROAD's ``write_timing_model``, which leaves the constraints' on-chip variation out: a slice view written with a derate of 1.10 in place of the constraints' 1.05 had the same values to the last digit. A chip's derates do apply to a view's output arcs, which then read as a flat analysis does, but not to the clock and data paths inside a setup or hold check. Each input's setup and hold check is therefore raised by what the 5% derates cost that input's worst path inside the block, read in the same session as the change of the input's slack with the derates taken away and the input timed from the source of its own clock (on the repaired base slice of run r10 the median is 22 ps at SS and 14 ps at FF, and the hold check at ``sts_entry[4]`` reads 195.0 ps at FF in place of 179.2 ps for a falling input). A chip should not derate these checks again. The views' checks are single values taken at a zero input slew, and they carry no slew limit on their input pins. The top's constraints therefore set the cells' 320 ps limit for the whole design, so that it holds at the slices' pins, and a chip using the top's view should do the same at the block's inputs.
+The Liberty views are written by OpenROAD's ``write_timing_model``, which leaves the constraints' on-chip variation out: a slice view written with a derate of 1.10 in place of the constraints' 1.05 had the same values to the last digit. A chip's derates do apply to a view's output arcs, which then read close to a flat analysis (on the final top of run r13 the launch from slice 3's ``rbq_row[4]`` arrived 5.7 ps later at FF through the view than through the slice's netlist and sign-off parasitics), but not to the clock and data paths inside a setup or hold check. Each input's setup and hold check is therefore raised by what the 5% derates cost that input's worst path inside the block, read in the same session as the change of the input's slack with the derates taken away and the input timed from the source of its own clock (on the repaired base slice of run r10 the median is 22 ps at SS and 14 ps at FF, and the hold check at ``sts_entry[4]`` reads 195.0 ps at FF in place of 179.2 ps for a falling input). A chip should not derate these checks again. The views' checks are single values taken at a zero input slew, and they carry no slew limit on their input pins. The top's constraints therefore set the cells' 320 ps limit for the whole design, so that it holds at the slices' pins, and a chip using the top's view should do the same at the block's inputs.
 
 Revisions
 ---------

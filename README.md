@@ -61,7 +61,7 @@ Each figure below names the run that measured it (records in `runs/`). Runs up t
 - The slices' Liberty views, written by OpenROAD's `write_timing_model`, leave the constraints' derates out and carry no slew limit, and their checks are single values at a zero input slew. Each input's setup and hold check is raised by what the derates cost its worst path inside the slice, and the top's constraints set the slew limit at the slices' pins.
 - The top's ECO rounds judge repairs by placement estimates before their routes, and a route moves the slice links' loop and long nets' slew from what the repair expected. The threshold voltage pass after the last route is exact but can only swap cells.
 - The ECO stage's clock slew step copies a slow leaf's buffer beside its far registers on the leaf's own input net. On the base top of r11 and r12 this left hold on scan paths into the rebuild engine's skid registers at -52.2 and -22.8 ps after the first round's route, which the next round repaired.
-- The ECO stage's detailed route stops with DRT-1231 on a scan enable pin of an untouched flip-flop in some rounds, and in the base top's first round of r13 on slice 2's pins `ch_admit[0]` and then `rr_valid[0]`, although the pin had its access point. The stage then repeats the repair session with that pin's net taken up before its route. The cause inside the router is not known.
+- The ECO stage's detailed route stops with DRT-1231 on a scan enable pin of an untouched flip-flop in some rounds, although the pin had its access point, and in the base top's first round of r13 it stopped on slice 2's pins `ch_admit[0]` and then `rr_valid[0]` (not looked into). The stage then repeats the repair session with that pin's net taken up before its route. The cause inside the router is not known.
 - `make -n signoff` runs the sign-off recipe's shell line, because it calls `make`, and so starts the slice's sign-off run and empties its folder.
 - The specification's sustained rate (0.833 to 0.841 beats a cycle a slice with all sixteen channels at full rate) comes from a run that is not one of the testbench's runs.
 - The credit edge test sweeps one channel of slice 0 with one seed. A header four cycles before the pulse can only be placed with a second header on another lane, because the block gives no credit to a lane whose header is at the sequencer.

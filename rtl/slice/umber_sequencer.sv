@@ -266,17 +266,25 @@ module umber_sequencer
 
   // a waiting multi-sense read keeps single planes out of the triple it will take, which is
   // a free triple or else the one without a credit. the hold covers the free triple too,
-  // because a credit given in the cycle a triple drains would otherwise split it again
+  // because a credit given in the cycle a triple drains would otherwise split it again.
+  // credits ignore the hold while the command register waits on the reread generator: the
+  // read cannot issue then, and holding the triple would stop the host reads of every lane
+  logic command_stalled;
+
   assign sense_wait = command_slot_valid && command_slot_sense;
   assign held_triple = triple_free[0] ? 1'b0 : (triple_free[1] ? 1'b1 : credit_in_triple[0]);
+  assign command_stalled = cmd_valid && !cmd_ready;
 
   always_comb begin
     for (int b = 0; b < 7; b++) begin
       single_allowed[b] = buffer_empty[b];
+      credit_allowed[b] = buffer_empty[b];
       if (sense_wait && b < 6 && (b >= 3) == held_triple) begin
         single_allowed[b] = 1'b0;
+        if (!command_stalled) begin
+          credit_allowed[b] = 1'b0;
+        end
       end
-      credit_allowed[b] = single_allowed[b];
       if (b < 3 && credit_in_triple[1]) begin
         credit_allowed[b] = 1'b0;
       end
@@ -1324,13 +1332,13 @@ module umber_sequencer
 
   // credits never hold buffers of both triples, so one triple always drains whatever the
   // host does. a triple that a waiting multi-sense read will take stays free until that
-  // read, or a member read, takes it
+  // read, a member read, or a credit given while the command path is stalled takes it
   credits_in_one_triple: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(credit_in_triple[0] && credit_in_triple[1]));
 
   for (genvar t = 0; t < 2; t++) begin : g_sense_triple
     sense_triple_kept: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !$past(sense_wait && triple_free[t] && held_triple == 1'(t) && !member_issue && !entry_issue)
+      !$past(sense_wait && !command_stalled && triple_free[t] && held_triple == 1'(t) && !member_issue && !entry_issue)
       || triple_free[t]);
   end
 

@@ -291,7 +291,7 @@ slice-eco: slice-route
 # The rounds' routes keep 25 iterations, where the top's first route stops at
 # 12: the final top's last round of r9 reached 0 only in its twentieth, and
 # a round left with a violation is not clean.
-top_eco_route = DETAILED_ROUTE_END_ITERATION=25
+top_eco_route = DETAILED_ROUTE_END_ITERATION=25 ECO_HOLD_EXTRA='$(TOP_HOLD_EXTRA)'
 top_slew_round = $(top_eco_route) ECO_SETUP_MARGIN=-1176 ECO_SLEW_RESIZE=1 ECO_SLEW_STEP=70
 top_last_slew_round = $(top_slew_round) ECO_SLEW_FRACTION=0.8
 #
@@ -338,17 +338,20 @@ top-eco: top-route
 	$(top_flow) $(call eco_folders,$(BUILD)/umber_rrs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/save_layout.tcl \
 	  LAYOUT_DB=6_final.odb RUN_LOG_NAME_STEM=layout_image_6_final run
 
-# Hold repair of endpoints that flat timing across both levels reads below the
-# ECO stage's own extraction with the slice's views. On the final top of run
-# r13 flat timing read the rebuild engine's rbm_row registers, captured from
-# slice 3 through a slow leaf of the east arm, 23.2 ps below that extraction
-# (-5.5 ps against +17.7 ps), so they are repaired with 25 ps more. The round
-# starts from the stage's result after flat timing, leaves setup to the
+# Endpoints that flat timing across both levels reads below the ECO stage's
+# own extraction with the slice's views get more hold margin in every top
+# round. On the final top of run r13 flat timing read the rebuild engine's
+# rbm_row registers, captured from slice 3 through a slow leaf of the east
+# arm, 23.2 ps below that extraction (-5.5 ps against +17.7 ps), so they are
+# repaired with 25 ps more.
+TOP_HOLD_EXTRA ?= u_rebuild.rbm_row*/CLK 25
+#
+# A hold round on the stage's result, for a top routed before the margin
+# above was in every round (the final top of r13). It leaves setup to the
 # threshold voltage pass after its route, and replaces the stage's result only
 # when the judge finds it clean; the result before it is kept in
 # build/umber_rrs_eco_before_hold. Sign-off and flat timing then run again.
-TOP_HOLD_EXTRA ?= u_rebuild.rbm_row*/CLK 25
-top_hold_round = $(top_eco_route) ECO_SETUP_MARGIN=-1176 ECO_HOLD_EXTRA='$(TOP_HOLD_EXTRA)'
+top_hold_round = $(top_eco_route) ECO_SETUP_MARGIN=-1176
 top_hold = $(BUILD)/umber_rrs_eco_hold
 # the hold round's folder, judged clean, becomes the stage's
 take_hold_round = rm -rf $(BUILD)/umber_rrs_eco_before_hold && mv $(BUILD)/umber_rrs_eco $(BUILD)/umber_rrs_eco_before_hold && \

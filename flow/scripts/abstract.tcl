@@ -46,7 +46,7 @@ set input_clocks {}
 foreach port $inputs {
   foreach path [find_timing_paths -from $port -path_delay max] {
     set clock [get_property $path startpoint_clock]
-    if {$clock ne ""} {
+    if {$clock ne "" && $clock ne "NULL"} {
       lappend input_clocks $port $clock
       break
     }

@@ -516,7 +516,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 # ps that their endpoints get in this repair on top of ECO_HOLD_MARGIN, as
 # extra hold uncertainty on those pins, which is taken off again after it.
 # It is for endpoints that flat timing across both levels reads below this
-# stage's extraction with the slice's views (make top-eco-hold).
+# stage's extraction with the slice's views (the top's TOP_HOLD_EXTRA).
 set hold_extra_pins {}
 if {[info exists ::env(ECO_HOLD_EXTRA)] && [string trim $::env(ECO_HOLD_EXTRA)] ne ""} {
   if {[llength $::env(ECO_HOLD_EXTRA)] % 2 != 0} {
@@ -709,18 +709,40 @@ if {[file exists $access_file]} {
   set channel [open $access_file]
   set access_pins [split [string trim [read $channel]] \n]
   close $channel
+  # The base top's first round of run r13 stopped on ch_admit[0] of slice 2
+  # and, once that net was taken up, on rr_valid[0] beside it, each after a
+  # route of 15 minutes. A pin of a slice therefore brings the nets of the
+  # slice's pins within 10 um of it.
+  set access_reach [ord::microns_to_dbu 10]
+  set access_nets 0
   foreach pin $access_pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco: no net found on $pin"
     }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL" && ![dict exists $taken [$net getName]]} {
-      dict set taken [$net getName] 1
-      lappend changed_nets $net
+    set access_iterms [list $iterm]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      foreach other [$inst getITerms] {
+        set other_box [$other getBBox]
+        if {[$other getNet] ne "NULL"
+            && [$other_box xMax] >= [$box xMin] - $access_reach && [$other_box xMin] <= [$box xMax] + $access_reach
+            && [$other_box yMax] >= [$box yMin] - $access_reach && [$other_box yMin] <= [$box yMax] + $access_reach} {
+          lappend access_iterms $other
+        }
+      }
+    }
+    foreach access_iterm $access_iterms {
+      set net [$access_iterm getNet]
+      if {[$net getWire] ne "NULL" && ![$net isSpecial] && ![dict exists $taken [$net getName]]} {
+        dict set taken [$net getName] 1
+        lappend changed_nets $net
+        incr access_nets
+      }
     }
   }
-  puts "eco: nets of [llength $access_pins] pins without access point taken up"
+  puts "eco: $access_nets nets of [llength $access_pins] pins without access point and their neighbours taken up"
 }
 
 foreach net $changed_nets {

@@ -72,7 +72,7 @@ The layout checks named for findings 1, 10 and 11 were run on the base top after
    * - 12
      - Entry 9 of a slice is in hard decode and all seven plane buffers are free. The slice gives host credits, each with an entry and a buffer, until no buffer is left. Entry 9 fails, and its reread finds no buffer while the host waits for entry 9 and uses no credit. The slice hangs with entries free, and member reads for other slices' rebuilds stop too. Under steady host reads each buffer can be credited again as it drains, so a multi-sense read may never find a whole triple.
      - Serious
-     - A channel holds one credit at a time and credits never hold buffers of both triples, so unused credits keep at most buffer 6 and one triple. A reread, multi-sense or member read that has its buffers goes before a credit. A waiting multi-sense read keeps credits and rereads out of the triple it will take, a free one included, and due entries are served in cyclic order of entry number.
+     - A channel holds one credit at a time and credits never hold buffers of both triples, so unused credits keep at most buffer 6 and one triple. A reread, multi-sense or member read that has its buffers goes before a credit. A waiting multi-sense read keeps rereads out of the triple it will take, a free one included, and credits too unless the command register waits for the reread generator, and due entries are served in cyclic order of entry number.
      - RTL assertions ``credits_in_one_triple`` and ``sense_triple_kept``. ``+test=soft``: a reread and a multi-sense read with every credit of the slice held and unused, then multi-sense reads under steady host reads on all four channels (``FIGURE sense_wait_under_traffic_cycles``). ``+test=rebuild``: member reads under steady host reads (``FIGURE member_wait_under_traffic_cycles``). The reference model holds due reads to cyclic entry order in every run.
    * - 13
      - Nothing in the plan names an arriving plane. Channel 0 has a reread out for entry 5 on die 3, then uses a credit for a host read on die 9, and die 9 finishes first. A slice that assumes command order writes die 9's plane into entry 5's buffer and sends it with entry 5's tag, where it decodes as the wrong data.

@@ -407,7 +407,7 @@ Where requests meet
    * - Several entries of a slice due for a reread or a multi-sense read
      - They are issued in cyclic order of entry number, starting after the entry issued last, so a due entry waits for at most one command of each other entry of its slice. Due member reads go ahead of them.
    * - A multi-sense read is next in its slice and no triple is free
-     - It holds back the later rereads and multi-sense reads of its slice. No credit or reread is given a buffer of the triple it will take, which is a free triple (triple 0 first) or else the triple without an unused credit (triple 0 when neither has one). It therefore waits only for the planes staged in that triple or credited to it before it was held, and for member reads, which are exempt. It is issued under steady host reads on every channel of the slice too. No bound in cycles is given, because the wait depends on the decoders and the channels.
+     - It holds back the later rereads and multi-sense reads of its slice. No reread is given a buffer of the triple it will take, which is a free triple (triple 0 first) or else the triple without an unused credit (triple 0 when neither has one). No credit is given one either, unless a channel is holding back the slice's commands (``rr_ready`` low) with the slice's next command waiting for it. The read cannot be issued then, and credits go on so that the other channels' host reads do not stop. The read therefore waits for member reads, which are exempt, and for the planes staged in that triple or credited to it before it was held or while the commands were held back. It is issued under steady host reads on every channel of the slice too. No bound in cycles is given, because the wait depends on the decoders and the channels.
    * - Multi-sense reads while every lane of a slice holds a credit
      - The credits keep buffer 6 and one triple, so the slice makes its multi-sense reads one at a time through the other triple, and several that are due at once are issued in entry order. Over the twelve testbench runs the longest wait from a failed hard decode to its multi-sense command was 15,867 cycles (``+test=ahb``). No tighter bound on escalation latency is given.
    * - Two codewords of one slice granted back to back

@@ -85,7 +85,7 @@ Recovery reads go before credits because a lane without a credit asks for one as
 Two rules keep a held credit from starving the other reads:
 
 * Credits never occupy both triples. A credit may take buffer 6, or a buffer of a triple when the other triple holds no credit. Every lane may hold a credit at once (buffer 6 and one triple), and the other triple always drains.
-* While a multi-sense read is next to issue, no credit or reread is reserved in the triple that it will take. That is a free triple, triple 0 first, or when neither is free the triple that holds no credit (triple 0 when neither holds one). Member reads are exempt from this hold and take any empty buffer.
+* While a multi-sense read is next to issue, no credit or reread is reserved in the triple that it will take. That is a free triple, triple 0 first, or when neither is free the triple that holds no credit (triple 0 when neither holds one). Member reads are exempt from this hold and take any empty buffer. Credits are exempt while the command register waits for the reread generator (``cmd_valid`` high and ``cmd_ready`` low). The read cannot be issued then, and every other buffer may belong to the commands of the lane that holds back, so the hold would stop the host reads of every lane. Once that lane takes its command, the hold applies again, and credits given in the triple meanwhile drain with their planes.
 
 The hold covers a free triple too. Without it, a credit given in the cycle in which a triple drains takes one of its buffers, the hold moves to the other triple, and under steady host reads this repeats without end. The testbench's ``workload`` and ``table_full`` runs reach that cycle with the hold on busy triples only. If the triple without a credit changes while the read waits, the hold moves to the triple whose last unused credit has just been taken up. No credit can enter that triple afterwards, so this happens at most once. The hold also moves to a triple that becomes free.
 
@@ -216,9 +216,9 @@ Three Murphi models in ``model/`` are checked by ``make model``, which builds ea
      - 187,694
      - 180 s
 
-**Tag lifecycle.** ``umber_tags.m`` models credits, host planes, rereads, the multi-sense read, dispatch to one hard, one soft and one rebuild port, status by tag, the rebuild request, member reads and the rebuilt codeword, which shares the hard port. Every message is an atomic rule, and a message that its receiver does not expect is an error. It checks that a buffer has one owner and holds exactly the planes of its entry's read, that a stream leaves with its own entry's tag and planes in order, that escalation follows the stated order, that a dispatch is outstanding exactly while its entry is ``OUT``, and that no entry is freed or reused before its status. The controller may stop sending host reads at any time. A liveness property requires that from every reachable state the table can drain to ``FREE`` and ``CREDIT`` entries with the rebuild engine idle, which covers design review finding 8. Covers show that a full table with host reads held and a waiting multi-sense read is reached, and that a member read fills a buffer of the triple held for a multi-sense read. The model leaves out the valid and ready handshakes, the second and later slices of a stripe, and the scanner. It takes the buffer search order of the RTL and its hold for a waiting multi-sense read, a free triple included, and a reread or multi-sense read is not issued while a member read is due and has a buffer. A credit may be given whenever its buffer rules allow, because the RTL lets credits go on while the command path is stalled, so the model leaves out the priority of recovery reads over credits.
+**Tag lifecycle.** ``umber_tags.m`` models credits, host planes, rereads, the multi-sense read, dispatch to one hard, one soft and one rebuild port, status by tag, the rebuild request, member reads and the rebuilt codeword, which shares the hard port. Every message is an atomic rule, and a message that its receiver does not expect is an error. It checks that a buffer has one owner and holds exactly the planes of its entry's read, that a stream leaves with its own entry's tag and planes in order, that escalation follows the stated order, that a dispatch is outstanding exactly while its entry is ``OUT``, and that no entry is freed or reused before its status. The controller may stop sending host reads at any time. A liveness property requires that from every reachable state the table can drain to ``FREE`` and ``CREDIT`` entries with the rebuild engine idle, which covers design review finding 8. Covers show that a full table with host reads held and a waiting multi-sense read is reached, and that a member read fills a buffer of the triple held for a multi-sense read. The model leaves out the valid and ready handshakes, the second and later slices of a stripe, and the scanner. It takes the buffer search order of the RTL and its hold for a waiting multi-sense read, a free triple included, and a reread or multi-sense read is not issued while a member read is due and has a buffer. A second credit rule ignores that hold. The RTL allows that only while the command register waits for the reread generator, and the model, which has no command path, allows it at any time. At two entries the rule reaches no state that the model did not reach without it (1,337,420 states either way), so the exemption rests on the testbench. A credit may be given whenever its buffer rules allow, because the RTL lets credits go on while the command path is stalled, so the model leaves out the priority of recovery reads over credits.
 
-**Pipeline.** ``umber_pipeline.m`` runs one clock cycle a rule, with the entry table, buffer map, slots, issue and load registers, command and rebuild request registers, candidates, credits and the context table with its one-cycle read latency, undefined output after an idle cycle and old-word read during a write. A status may arrive together with any one other input. It checks the properties above cycle by cycle, and that every command and rebuild request carries the row of its own entry from a valid context table read. A member read or the command slot's read that has its buffers goes ahead of a credit while the command path is free, as in the RTL. The model leaves out configuration reads of the context table (with them the run took 290 s), the second triple and buffer 6, the second lane, the round-robin orders, the command slot's entry order (it takes the lowest due entry) and more than two inputs in one cycle. Deadlock is checked in the tag model only.
+**Pipeline.** ``umber_pipeline.m`` runs one clock cycle a rule, with the entry table, buffer map, slots, issue and load registers, command and rebuild request registers, candidates, credits and the context table with its one-cycle read latency, undefined output after an idle cycle and old-word read during a write. A status may arrive together with any one other input. It checks the properties above cycle by cycle, and that every command and rebuild request carries the row of its own entry from a valid context table read. A member read or the command slot's read that has its buffers goes ahead of a credit while the command path is free, and a credit ignores the hold for a waiting multi-sense read while the command register waits for the reread generator, as in the RTL. That exemption needs three entries (one in the command register, one in the command slot and a spare for the credit), so at two entries it is never taken, in this model or in the ageing model, and the testbench covers it. The model leaves out configuration reads of the context table (with them the run took 290 s), the second triple and buffer 6, the second lane, the round-robin orders, the command slot's entry order (it takes the lowest due entry) and more than two inputs in one cycle. Deadlock is checked in the tag model only.
 
 Neither model checks that a waiting multi-sense read is issued while member orders keep arriving. The liveness property of the tag model only requires that some sequence of events drains the table, and its member orders come only from its own rebuilds. The pipeline model gives a member order in any cycle with no member read outstanding and checks no liveness. The argument for the member exemption under Reservation rests on the rebuild engine's order of events, and the last testbench scenario below covers it.
 

@@ -136,6 +136,16 @@ begin
   return forall p: plane_t do buffer[p].state = EMPTY end;
 end;
 
+function empty_buffer(): buffer_choice_t;
+begin
+  for b := BUFFERS - 1 to 0 by -1 do
+    if buffer[b].state = EMPTY then
+      return b;
+    end;
+  end;
+  return NO_BUFFER;
+end;
+
 -- every buffer here belongs to the triple, which a waiting multi-sense read holds even when free
 function single_buffer(): buffer_choice_t;
 begin
@@ -266,6 +276,7 @@ var
   old_sram: sram_r;
   old_context_table: array[entry_t] of record_r;
   free_single: buffer_choice_t;
+  free_empty: buffer_choice_t;
   free_triple: boolean;
   choice: array[class_t] of buffer_choice_t;
   header: header_r;
@@ -300,6 +311,7 @@ begin
   old_sram := sram;
   old_context_table := context_table;
   free_single := single_buffer();
+  free_empty := empty_buffer();
   free_triple := triple_free();
   for c: class_t do
     choice[c] := NO_BUFFER;
@@ -577,10 +589,14 @@ begin
   path_free := !old_issue.valid & (!old_command.valid | has(a, z, EV_CMD_READY));
   recovery := old_command_slot.valid & free_triple & path_free;
 
-  -- credit
+  -- credit. the hold for a waiting multi-sense read lapses while the command register waits
+  -- for the reread generator, since the read cannot issue then
   admitted := false;
   if old_spare.valid & !recovery then
     b := free_single;
+    if old_command.valid & !has(a, z, EV_CMD_READY) then
+      b := free_empty;
+    end;
     for m: lane_t do
       if spare.valid & !old_credit[m] & b != NO_BUFFER & !(header.valid & header.lane = m) then
         e := old_spare.entry;

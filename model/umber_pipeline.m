@@ -599,10 +599,14 @@ begin
   end;
   recovery := recovery & path_free;
 
-  -- credit
+  -- credit. the hold for a waiting multi-sense read lapses while the command register waits
+  -- for the reread generator, since the read cannot issue then
   admitted := false;
   if old_spare.valid & !recovery then
     b := free_single;
+    if old_command.valid & !has(a, z, EV_CMD_READY) then
+      b := free_member;
+    end;
     for m: lane_t do
       if spare.valid & !old_credit[m] & b != NO_BUFFER & !(header.valid & header.lane = m) then
         e := old_spare.entry;

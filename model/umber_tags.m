@@ -163,6 +163,18 @@ begin
   return NO_BUFFER;
 end;
 
+-- while the command path is stalled a credit ignores the hold for a waiting multi-sense read.
+-- the model has no command path, so such a credit may come at any time
+function stalled_credit_buffer(): buffer_choice_t;
+begin
+  for b := BUFFERS - 1 to 0 by -1 do
+    if buffer[b].state = EMPTY & (b = HARD_BUFFER | !credit_in_triple(1 - b / 3)) then
+      return b;
+    end;
+  end;
+  return NO_BUFFER;
+end;
+
 procedure reserve(b: buffer_t; owner: owner_t; kind: kind_t; lane: lane_t);
 begin
   assert buffer[b].state = EMPTY "reserved buffer already owned";
@@ -300,20 +312,30 @@ end;
 
 -- credits and host planes
 
+procedure admit(l: lane_t; e: entry_t; b: buffer_t);
+begin
+  assert !entry[e].outstanding "entry reused before its status";
+  reserve(b, e, HOST, l);
+  entry[e].state := CREDIT;
+  entry[e].lane := l;
+  entry[e].rereads := 0;
+  entry[e].sensed := false;
+  channel[l].credit := true;
+end;
+
 ruleset l: lane_t; e: entry_t do
   rule "admit"
     !channel[l].credit & entry[e].state = FREE & credit_buffer() != NO_BUFFER
   ==>
-  var b: buffer_t;
   begin
-    b := credit_buffer();
-    assert !entry[e].outstanding "entry reused before its status";
-    reserve(b, e, HOST, l);
-    entry[e].state := CREDIT;
-    entry[e].lane := l;
-    entry[e].rereads := 0;
-    entry[e].sensed := false;
-    channel[l].credit := true;
+    admit(l, e, credit_buffer());
+  end;
+
+  rule "admit while the command path is stalled"
+    !channel[l].credit & entry[e].state = FREE & stalled_credit_buffer() != NO_BUFFER
+  ==>
+  begin
+    admit(l, e, stalled_credit_buffer());
   end;
 end;
 

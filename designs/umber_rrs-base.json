@@ -76,7 +76,7 @@
       "+test=rebuild",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=ahb_reset",
+      "+test=sense_stall,ahb_reset",
       "+test=ahb",
       "+test=soft_busy",
       "+test=table_full",

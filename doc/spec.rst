@@ -675,8 +675,8 @@ The testbench is self-checking and written from this specification and the inter
      - Ready dropped at every port, with no beat lost or repeated.
    * - ``+test=core_reset``
      - Core reset alone in mid-traffic and during an AHB write, then traffic and an access from the first cycle after it ends.
-   * - ``+test=ahb_reset``
-     - AHB reset alone during traffic, then an access in the first cycle after it ends. Sixteen resets of three to six ``hclk`` cycles, from the interface's minimum up, cut a context or retry read of a busy slice, the last four right after its address phase so that the request falls while the slice answers, and the retry read or write in the first cycle after each must return its own data or read back. ``ahb_hreadyout`` is held to the interface's bound during every reset. Two last pairs of resets, one over a write and one over a read, begin the second reset while the transfer taken in the first cycle after the first reset is held. The held transfer must have no effect, although the master drives other write data during and after the second reset, and the read in the first cycle after it must get its own data.
+   * - ``+test=sense_stall,ahb_reset``
+     - First, on slice 0 with one reread step, channel 0 holds ``rr_ready`` low while four of its codewords fail their hard decode, so that three rereads wait at the reread generator and a fourth in the command register, and a codeword of channel 2 fails its reread, so that its multi-sense read is next with triple 0 free. Lanes 1 to 3 must then be given at least three credits each in 6,000 cycles, and once channel 0 takes its commands every codeword of the case must retire, channel 0's after one reread and channel 2's after its soft decode. Then AHB reset alone during traffic, then an access in the first cycle after it ends. Sixteen resets of three to six ``hclk`` cycles, from the interface's minimum up, cut a context or retry read of a busy slice, the last four right after its address phase so that the request falls while the slice answers, and the retry read or write in the first cycle after each must return its own data or read back. ``ahb_hreadyout`` is held to the interface's bound during every reset. Two last pairs of resets, one over a write and one over a read, begin the second reset while the transfer taken in the first cycle after the first reset is held. The held transfer must have no effect, although the master drives other write data during and after the second reset, and the read in the first cycle after it must get its own data.
    * - ``+test=ahb``
      - Registers, tables and ERROR responses.
    * - ``+test=soft_busy``

@@ -2465,6 +2465,149 @@ module umber_rrs_tb;
     end
   endtask
 
+  // lane 0 of slice 0 holds back its commands with rr_ready low. three of its rereads wait at the reread
+  // generator and a fourth in the command register, and lane 2's multi-sense read is next behind them with
+  // triple 0 free. the read cannot issue, so lanes 1 to 3 must still be given credits
+  task automatic test_sense_stall();
+    localparam int WINDOW_CYCLES = 6000;
+    localparam int CREDITS_EXPECTED = 3;
+    codeword_record stalled[4];
+    codeword_record sensed;
+    codeword_record spent[4];
+    logic [31:0] value;
+    int admits[4];
+    int given[4];
+    longint stop;
+    bit ready;
+
+    // one reread step, and lane 0 takes no command. held statuses must not block the others on their port
+    write_control(1, 1);
+    wait_drain(8000);
+    wait_idle_credits(300);
+    channels[0].rr_ready_percent = 0;
+    foreach (decoders[port])
+      decoders[port].any_order = 1;
+
+    // five host planes dispatched with their statuses held
+    for (int index = 0; index < 4; index++) begin
+      stalled[index] = queue_host(0, index, 1);
+      stalled[index].hold_status = 1;
+    end
+    sensed = queue_host(2, 1, 2);
+    sensed.hold_status = 1;
+    stop = core_cycle + 8000;
+    do begin
+      @(posedge core_clk);
+      ready = sensed.dispatch_complete && credits_held(0);
+      foreach (stalled[index])
+        if (!stalled[index].dispatch_complete)
+          ready = 0;
+    end while (!ready && core_cycle < stop);
+    if (!ready) begin
+      report_error("sense_stall: the five held host planes of slice 0 were not all dispatched with a credit back on every lane");
+      return;
+    end
+
+    // the held credits used up with ENABLE clear
+    write_control(1, 0);
+    for (int lane = 0; lane < 4; lane++)
+      spent[lane] = queue_host(lane, 3, 0);
+    stop = core_cycle + 6000;
+    do begin
+      @(posedge core_clk);
+      ready = 1;
+      for (int lane = 0; lane < 4; lane++)
+        if (spent[lane].stage != CW_DONE)
+          ready = 0;
+    end while (!ready && core_cycle < stop);
+    repeat (200) @(posedge core_clk);
+    if (!ready || model.credits[0] + model.credits[1] + model.credits[2] + model.credits[3] != 0) begin
+      report_error($sformatf("sense_stall: with ENABLE clear, %0d of the four credited host planes of slice 0 retired and its lanes hold %0d %0d %0d %0d credits",
+                             int'(spent[0].stage == CW_DONE) + int'(spent[1].stage == CW_DONE) + int'(spent[2].stage == CW_DONE) + int'(spent[3].stage == CW_DONE),
+                             model.credits[0], model.credits[1], model.credits[2], model.credits[3]));
+      return;
+    end
+
+    // lane 2 fails its hard decode and its reread is dispatched
+    if (!release_held({3'd0, 8'(sensed.entry)}, core_cycle + 1))
+      report_error($sformatf("sense_stall: no held status of entry %0d", sensed.entry));
+    stop = core_cycle + 4000;
+    while (!(sensed.stage == CW_DISPATCHED && sensed.attempt == 1 && sensed.dispatch_complete) && core_cycle < stop)
+      @(posedge core_clk);
+    if (!(sensed.stage == CW_DISPATCHED && sensed.attempt == 1 && sensed.dispatch_complete))
+      report_error($sformatf("sense_stall: the reread of channel 2 entry %0d was not dispatched (stage %s, attempt %0d)",
+                             sensed.entry, sensed.stage.name(), sensed.attempt));
+    repeat (100) @(posedge core_clk);
+
+    // lane 0 fails four hard decodes in turn, and their rereads take buffers 6 down to 3
+    foreach (stalled[index]) begin
+      stalled[index].hold_status = 0;
+      if (!release_held({3'd0, 8'(stalled[index].entry)}, core_cycle + 1))
+        report_error($sformatf("sense_stall: no held status of entry %0d", stalled[index].entry));
+      repeat (150) @(posedge core_clk);
+    end
+    foreach (stalled[index]) begin
+      ahb_read(16'h2000 + 16'(stalled[index].entry * 8), value);
+      if (value[26:24] != 3'(6 - index))
+        report_error($sformatf("sense_stall: the reread of channel 0 entry %0d is in buffer %0d, expected %0d",
+                               stalled[index].entry, value[26:24], 6 - index));
+    end
+    if (!rr_valid[0] || rr_cmd[57:50] != 8'(stalled[0].entry))
+      report_error($sformatf("sense_stall: rr_valid of channel 0 is %0d with entry %0d, expected the reread of entry %0d waiting",
+                             rr_valid[0], rr_cmd[57:50], stalled[0].entry));
+
+    // lane 2 fails its reread, so its multi-sense read is next with triple 0 free
+    sensed.hold_status = 0;
+    if (!release_held({3'd0, 8'(sensed.entry)}, core_cycle + 1))
+      report_error($sformatf("sense_stall: no held reread status of entry %0d", sensed.entry));
+    repeat (200) @(posedge core_clk);
+    if (sensed.stage != CW_AWAIT_COMMAND || sensed.attempt != 1)
+      report_error($sformatf("sense_stall: channel 2 entry %0d is at stage %s after %0d commands, expected to wait for its multi-sense read",
+                             sensed.entry, sensed.stage.name(), sensed.attempt));
+
+    // credits with ENABLE set again while lanes 1 to 3 have host planes
+    for (int lane = 0; lane < 4; lane++)
+      admits[lane] = model.admits[lane];
+    for (int lane = 1; lane < 4; lane++)
+      void'(queue_host(lane, lane, 0));
+    write_control(1, 1);
+    stop = core_cycle + WINDOW_CYCLES;
+    while (core_cycle < stop) begin
+      @(posedge core_clk);
+      for (int lane = 1; lane < 4; lane++)
+        if (channels[lane].host_queue.size() < 2)
+          void'(queue_host(lane, random.range(0, 3), 0));
+    end
+    for (int lane = 0; lane < 4; lane++)
+      given[lane] = model.admits[lane] - admits[lane];
+    $display("sense_stall: credits on slice 0 in %0d cycles with rr_ready of channel 0 low: lane 0 %0d, lane 1 %0d, lane 2 %0d, lane 3 %0d",
+             WINDOW_CYCLES, given[0], given[1], given[2], given[3]);
+    if (given[0] + given[1] + given[2] + given[3] == 0)
+      report_error($sformatf("sense_stall: no ch_admit pulse on any lane of slice 0 for %0d cycles while channel 0 held rr_ready low",
+                             WINDOW_CYCLES));
+    else
+      for (int lane = 1; lane < 4; lane++)
+        if (given[lane] < CREDITS_EXPECTED)
+          report_error($sformatf("sense_stall: lane %0d of slice 0 was given %0d credits in %0d cycles while channel 0 held rr_ready low, expected at least %0d",
+                                 lane, given[lane], WINDOW_CYCLES, CREDITS_EXPECTED));
+    if (!rr_valid[0] || sensed.stage != CW_AWAIT_COMMAND)
+      report_error("sense_stall: the command path of slice 0 was not stalled through the whole check");
+
+    // lane 0 takes its commands, and every codeword of the case retires
+    channels[0].rr_ready_percent = 100;
+    foreach (stalled[index])
+      wait_stage(stalled[index], CW_DONE, 1, 8000, "retirement after one reread with rr_ready released");
+    wait_stage(sensed, CW_DONE, 2, 10000, "retirement after the multi-sense read with rr_ready released");
+    foreach (stalled[index])
+      if (stalled[index].attempt != 1 || stalled[index].is_soft)
+        report_error($sformatf("sense_stall: channel 0 entry %0d ended after %0d commands, expected one reread", stalled[index].entry, stalled[index].attempt));
+    if (sensed.attempt != 2 || !sensed.is_soft)
+      report_error($sformatf("sense_stall: channel 2 entry %0d ended after %0d commands without a soft decode", sensed.entry, sensed.attempt));
+    wait_drain(8000);
+    foreach (decoders[port])
+      decoders[port].any_order = 0;
+  endtask
+
 `ifdef UMBER_FINAL
   localparam logic [15:0] ADDRESS_AGE_TICK = 16'h011C;
 
@@ -3777,6 +3920,7 @@ module umber_rrs_tb;
       "table_full": test_table_full();
       "status_edge": test_status_edge();
       "credit_edge": test_credit_edge();
+      "sense_stall": test_sense_stall();
       default: report_error($sformatf("unknown test %s", name));
     endcase
 

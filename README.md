@@ -6,18 +6,18 @@ Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16
 
 ## Status
 
-The RTL changed at commit 40cc9c6. An ingest lane now marks a host header as sent against a credit only when `ch_admit` was high at an edge before the one that took the header, so that a header sent just before its credit no longer takes it (interface document, Channel read streams). Every layout made before that commit is of the earlier RTL. Run r13 (`runs/r13-credit-mark-rebuild.rst`) lays both revisions out again. On the current RTL both slices and the final top give SIGNOFF PASS; the final revision's flat timing misses hold by 5.5 ps, and the base top is routed and in its ECO stage (r13, flow of commit 59c68ad). The design is therefore not signed off, and release 1.0 is not made.
+The RTL changed at commit 11d2dd2. A multi-sense read that waits in a slice's command slot no longer keeps credits out of the triple that it will take while the command register waits for the reread generator, so a channel that holds `rr_ready` low no longer stops the credits of the other three (interface document, Where requests meet). Every layout made before that commit is of the earlier RTL. Run r14 (`runs/r14-sense-stall-rebuild.rst`) lays both revisions out again from a clean clone; no level of the current RTL has passed sign-off yet, so the design is not signed off and release 1.0 is not made.
 
-| Level and revision | Current RTL | Earlier RTL |
+| Level and revision | Current RTL (commit 11d2dd2) | Earlier RTL (commit 40cc9c6) |
 | --- | --- | --- |
-| `umber_slice-base` | **SIGNOFF PASS** (r13 second pass, flow of commit 7cffb0a, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass | SIGNOFF PASS (r11) |
-| `umber_rrs-base` | routed after commit 59c68ad (r13, 3 route violations left for the ECO stage); its ECO stage had no result at this commit; not signed off | SIGNOFF PASS (r12; setup +0.98 ps, hold +5.1 ps); flat timing passes |
-| `umber_slice-final` | **SIGNOFF PASS** (r13 second pass, flow of commit 7cffb0a, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); reset simulation passes | SIGNOFF PASS (r11) |
-| `umber_rrs-final` | **SIGNOFF PASS** (r13, flow of commit 7cffb0a, ECO stage clean at its third round, 28 checks; setup +7.8 ps, hold +4.1 ps); scan shift simulations of slice and top pass; flat timing fails hold by 5.5 ps at FF (listed in `signoff/pending`); `make handoff` writes every view | SIGNOFF PASS (r12; setup +7.2 ps, hold +5.2 ps); flat timing fails setup by 3.1 ps at SS in func on slice 3's link loop |
+| `umber_slice-base` | in layout (r14) | SIGNOFF PASS (r13 second pass, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass |
+| `umber_rrs-base` | waits for its slice (r14) | routed (r13); its ECO stage stopped three times on DRT-1231 and gave no result; not signed off |
+| `umber_slice-final` | in layout (r14) | SIGNOFF PASS (r13 second pass, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); scan shift and reset simulations pass |
+| `umber_rrs-final` | waits for its slice (r14) | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
 
-`make handoff VARIANT=final` wrote every view of both levels of the final revision from its signed-off databases in r13, and `write_timing_model` raised no ORD-2018 on that routed top; the error of run r12 was not reproduced and its cause is not known. The base revision's views of the current RTL wait for its top. One revision's `make signoff` from a clean checkout takes more than one working day of this machine (slice to its views about 2 hours, the top to its route about 4 hours, two or three top ECO rounds of about an hour each, then the top's sign-off run), so a top is signed off only when a build folder lasts into a later session.
+`make handoff VARIANT=final` wrote every view of both levels of the final revision from r13's signed-off databases, and `write_timing_model` raised no ORD-2018 on that routed top; the error of run r12 was not reproduced and its cause is not known. No view of the base top has been written. One revision's `make signoff` from a clean checkout takes more than one working day of this machine (slice to its views about 2 hours, the top to its route about 2 hours, two or three top ECO rounds of about 45 minutes each, then the top's sign-off run), so a top is signed off only when a build folder lasts into a later session.
 
-Each figure below names the run that measured it (records in `runs/`). Runs up to r12 used the earlier RTL, whose slices' sign-off figures are those of r6 and whose tops' are those of r12 unless a row names r8.
+Each figure below names the run that measured it (records in `runs/`). Every one of them is of an earlier RTL: run r13 used that of commit 40cc9c6, and runs up to r12 the RTL before it, whose slices' sign-off figures are those of r6 and whose tops' are those of r12 unless a row names r8.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,23 +45,22 @@ Each figure below names the run that measured it (records in `runs/`). Runs up t
 | Soft codeword at a decoder port | 432 cycles | 432 | bench |
 | Grant to first beat | at most 6 cycles | the RTL assertion holds in every bench run; port turnaround 6 cycles | bench |
 | Protocol models | pass | tag lifecycle 1,337,420 states, pipeline 420,049 states, final revision's ageing 187,694 states, no error | make model |
-| Testbench, coverage, mutants | pass | 12 of 12 runs, one of which also sweeps a host header across its credit's pulse (commit 25b844f); lines 99.70%, branches 99.65%; mutants 27 of 30 and 16 of 20 at the top (r3's check), 27 of 30 and 17 of 20 over the base slice's modules, 28 of 30 and 15 of 20 over the final slice's (sign-off) | bench, r6 |
+| Testbench, coverage, mutants | pass | 12 of 12 runs in both revisions at commit cf7cd94, with the credit edge sweep and the stalled command path case (`sense_stall`); lines 99.70%, branches 99.65%; mutants 27 of 30 and 16 of 20 at the top (r3's check), 27 of 30 and 17 of 20 over the base slice's modules, 28 of 30 and 15 of 20 over the final slice's (sign-off) | bench, r6 |
 | Gate-level bench | pass | slice: 24 of 24 items, both revisions; top: 24 of 24 items, both revisions (sign-off) | r6, r8, r9 |
 | Four-state reset simulation | no control output unknown after reset | pass, both revisions (223 cycles) | r13 |
 | Scan shift, every chain | no wrong bit | pass on r13's repaired slices (eight chains of 523 to 524 flip-flops base, 557 to 558 final) and on r13's repaired final top (nine chains, 5,468 shift cycles); the base top of the current RTL not yet run | r13 |
 
 ## Open items and known weaknesses
 
-- The first pass of r13 failed the base slice's port skew (71.6 ps against 58.8 ps, the link output stage's gated registers) and the final slice's setup (-20.7 ps on the sequencer's clock gate enables after the second ECO round's route). Commit 7cffb0a moves late gates of port registers up the clock tree and ends the slice's ECO stage with a threshold voltage pass, and both slices then passed (port skew 27.4 and 35.6 ps, setup +5.0 and +4.9 ps).
-- The base top's global route of r13 stopped on one M2 gcell over capacity (24 of 23 tracks) in the port strip under slice 0, where the clock tree stage had put 205 hold buffers among the port buffers. Commit 59c68ad narrows the ring kept clear of M1 to M3 to 0.3 um on the slices' south side, and the base top then routed globally with no overflow. Its ECO stage, sign-off, flat timing, scan shift simulation, `make handoff` and compare-revisions are still to run on the current RTL. The final top of r13 was routed with the earlier 0.5 um ring, so a rebuild from 59c68ad routes it again.
-- Flat timing of the final revision misses hold by 5.5 ps at FF, in func and shift, on four paths from slice 3's `rbq_row` registers into the rebuild engine's `rbm_row` registers (listed in `signoff/pending`). The top's sign-off run, which times the slices by their views, read no hold path under +4.1 ps, and the ECO stage's extraction read the worst of them at +17.7 ps; most of the difference is in the capture clock, whose leaf buffer is driven through a net with a 230.6 ps slew at FF. `make top-eco-hold` (commit 44509d4) repairs those registers' hold with 25 ps more margin in one more ECO round, and the top's sign-off and flat timing then have to run again. On the final top of r13 that round raised the worst of those paths by 24.3 ps by the stage's extraction, but was not clean (one pin at 348.5 ps against the 320 ps slew limit, two M3 spacing violations against slice 2's ring), so the signed-off database stays; commit 3856ccb follows such a round with the last slew round, which was started on the final top and has no result at this commit. The change is in `eco.tcl`, which the slice's ECO digest covers, so the next `make signoff` runs the slice's ECO stage again although the option acts only where `ECO_HOLD_EXTRA` is set, and `make signoff` does not yet call the new round. The base top has no flat timing on the current RTL, and its `rbm_row` paths may miss the same way.
-- `make handoff` wrote every view of the final revision. The error of run r12 (ORD-2018 in `write_timing_model` on the routed top) was not reproduced on r13's final top, and its cause is not known. `abstract.tcl` sets the input delay of `core_rst_n` and `hresetn`, whose paths have no start clock, with a clock of `NULL` (STA-0138 warnings); the views are as without that call.
+- The south ring kept clear of M1 to M3 round each slice is 0.3 um since commit 59c68ad, after the base top's global route of r13 stopped on one M2 gcell over capacity (24 of 23 tracks) in the port strip under slice 0. With it that top routed globally with no overflow. The final top of r13 was routed with the earlier 0.5 um ring. Run r14 is the first to route both tops with it.
+- Flat timing of r13's final revision missed hold by 5.5 ps at FF, in func and shift, on four paths from slice 3's `rbq_row` registers into the rebuild engine's `rbm_row` registers (in `signoff/pending` until r14's flat timing). The top's sign-off run, which times the slices by their views, read no hold path under +4.1 ps, and the ECO stage's extraction read the worst of them at +17.7 ps; most of the difference is in the capture clock, whose leaf buffer is driven through a net with a 230.6 ps slew at FF. Since commit a980fa5 every top ECO round repairs the hold of those registers with 25 ps more margin (`TOP_HOLD_EXTRA`). The clock net's slew itself is not repaired. `make top-eco-hold`, a separate round with that margin for a top routed before a980fa5, ran on r13's final top and was not clean; it is outside `make signoff`.
+- `make handoff` wrote every view of the final revision. The error of run r12 (ORD-2018 in `write_timing_model` on the routed top) was not reproduced on r13's final top, and its cause is not known. 
 - The three SPEF files of each level in the hand-off are identical, because the sign-off run's SS, TT and FF parasitics are identical.
 - The gate climb of commit 7cffb0a has been judged only on the base slice's clock tree by placement estimates. It also acts at the top, where no run has used it.
 - The slices' Liberty views, written by OpenROAD's `write_timing_model`, leave the constraints' derates out and carry no slew limit, and their checks are single values at a zero input slew. Each input's setup and hold check is raised by what the derates cost its worst path inside the slice, and the top's constraints set the slew limit at the slices' pins.
 - The top's ECO rounds judge repairs by placement estimates before their routes, and a route moves the slice links' loop and long nets' slew from what the repair expected. The threshold voltage pass after the last route is exact but can only swap cells.
 - The ECO stage's clock slew step copies a slow leaf's buffer beside its far registers on the leaf's own input net. On the base top of r11 and r12 this left hold on scan paths into the rebuild engine's skid registers at -52.2 and -22.8 ps after the first round's route, which the next round repaired.
-- The ECO stage's detailed route stops with DRT-1231 on a scan enable pin of an untouched flip-flop in some rounds, although the pin had its access point, and in the base top's first round of r13 it stopped on slice 2's pins `ch_admit[0]` and then `rr_valid[0]` (not looked into). The stage then repeats the repair session with that pin's net taken up before its route. The cause inside the router is not known.
+- The ECO stage's detailed route stops with DRT-1231 on a scan enable pin of an untouched flip-flop in some rounds, although the pin had its access point, and in the base top's first round of r13 it stopped on slice 2's pins `ch_admit[0]` and then `rr_valid[0]`. The stage then repeats the repair session with that pin's net taken up before its route, and since commit a980fa5 with the nets of every pin of the same slice within 10 um of it. The cause inside the router is not known.
 - `make -n signoff` runs the sign-off recipe's shell line, because it calls `make`, and so starts the slice's sign-off run and empties its folder.
 - The specification's sustained rate (0.833 to 0.841 beats a cycle a slice with all sixteen channels at full rate) comes from a run that is not one of the testbench's runs.
 - The credit edge test sweeps one channel of slice 0 with one seed. A header four cycles before the pulse can only be placed with a second header on another lane, because the block gives no credit to a lane whose header is at the sequencer.
@@ -73,7 +72,8 @@ Each figure below names the run that measured it (records in `runs/`). Runs up t
 - Yosys merges the seven equal registers of the pipelined core reset into one flip-flop, which then drives every slice. No report shows a failure from it.
 - With every lane holding a credit, a slice makes its multi-sense reads one at a time (interface document, Where requests meet). This bears on the final revision's tail latency.
 - The channel models return planes in completion order, and the bench pulses `hresetn` only from the interface document's minimum low time up.
-- The Murphi models do not check that a multi-sense read cannot starve behind member reads, and they do not model the ingest lanes' credit mark.
+- The Murphi models do not check that a multi-sense read cannot starve behind member reads, and they do not model the ingest lanes' credit mark. At two entries they never reach a credit that a stalled command path lets into the triple held for a multi-sense read (their state counts did not change with that rule), so only the testbench covers it.
+- The final revision's twelve bench runs take about 38 s together against the sign-off bench's limit of 40 s.
 - The scan shift simulation and the four-state reset simulation are not part of CI, and CI's floorplan check runs on the slice only.
 
 ## Tools
@@ -91,8 +91,8 @@ The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), 
 | `make slice-clocks`, `make top-clocks` | Insertion delay by group of sinks (registers, SRAMs and slices) at both corners. |
 | `make flat-timing` | Setup and hold across both levels in both modes, from the final netlists and per-corner parasitics that the two `signoff run`s wrote (run it after them). |
 | `make flat-timing-bad` | The flat timing check's own bad case: the top's parasitics without one net, which must fail. |
-| `make slice-eco`, `make top-eco` | Timing repair on a level's routed database, in `build/<level>_eco`, whose result the views, the top and sign-off take: two rounds on the slice. On the top, up to four rounds, ending at the first that is clean by its own extraction and route (`flow/scripts/eco_judge.tcl`): the first, second and fourth repair hold and slew before their routes (slew chains of at most 70 um, also for a long net whose driver was resized, the fourth counting pins over 80% of the limit) and setup after them by threshold voltage alone, and the third repairs setup before its route. |
-| `make top-eco-hold` | One more top ECO round from the stage's result, which repairs hold at the clock pins of `TOP_HOLD_EXTRA` with extra margin (the rebuild engine's `rbm_row` registers, 25 ps), for misses that flat timing finds, followed by the last slew round if it is not clean (`make top-eco-hold-slew`); its result replaces the stage's only when clean; run after `make flat-timing`, then sign-off and flat timing again. |
+| `make slice-eco`, `make top-eco` | Timing repair on a level's routed database, in `build/<level>_eco`, whose result the views, the top and sign-off take: two rounds on the slice. On the top, up to four rounds, ending at the first that is clean by its own extraction and route (`flow/scripts/eco_judge.tcl`): the first, second and fourth repair hold and slew before their routes (slew chains of at most 70 um, also for a long net whose driver was resized, the fourth counting pins over 80% of the limit) and setup after them by threshold voltage alone, and the third repairs setup before its route. Every top round repairs the hold of the clock pins in `TOP_HOLD_EXTRA` (the rebuild engine's `rbm_row` registers) with 25 ps more margin. |
+| `make top-eco-hold` | For a top routed before commit a980fa5 only, outside `make signoff`: one more top ECO round from the stage's result that repairs hold at the clock pins of `TOP_HOLD_EXTRA` with extra margin, followed by the last slew round if it is not clean (`make top-eco-hold-slew`); its result replaces the stage's only when clean. Since a980fa5 every round of `make top-eco` takes that margin. |
 | `make VARIANT=final ...` | Any target for the final revision, built in `build/final` with `UMBER_FINAL` defined and the base revision's pins. |
 | `make slice-grt`, `make top-grt` | A level through its clock tree and global route, where a change is judged before detailed routing. |
 | `make compare-revisions` | Outline, pins and macros of the two revisions' routed databases at both levels; `make compare-revisions-bad` is its own bad case. |

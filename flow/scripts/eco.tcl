@@ -112,6 +112,31 @@ foreach pin [sta::all_registers -clock_pins] {
     dict lappend slow_sinks [[$iterm getNet] getName] $iterm
   }
 }
+
+# The tree builder hung 20 leaf buffers of the final slice of run r14 on one
+# buffer up to 100 um away, and sign-off read their inputs at 344 to 380 ps
+# against the 320 ps limit. A clock buffer whose input is over
+# clock_buffer_slew_limit is therefore treated as a slow sink of its net in the
+# same way, so that its driver is copied beside it.
+set clock_buffer_slew_limit 250.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || ![string match BUF* [$master getName]] || [$input getNet] eq "NULL"
+      || [[$input getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set pin [get_pins -quiet [$inst getName]/A]
+  if {[llength $pin] != 1} {
+    error "eco: no timing pin for [$inst getName]/A"
+  }
+  if {[get_property $pin slew_max] > $clock_buffer_slew_limit} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+      dict lappend slow_sinks [[$input getNet] getName] $input
+    }
+  }
+}
 dict for {net_name slow} $slow_sinks {
   set leaf [$block findNet $net_name]
   set driver [[$leaf getFirstOutput] getInst]

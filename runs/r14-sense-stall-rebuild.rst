@@ -13,3 +13,24 @@ Slices
 ------
 
 The base slice took 1 h 18 min from synthesis to its views (synthesis and floorplan 2 minutes, placement 6, clock tree 5, global route 3, detailed route 27 with no violation left, the ECO stage and views 35). Its second ECO round's threshold voltage pass read setup +5.4 ps and hold +2.3 ps by the flow's own extraction and swapped no cell.
+
+.. code-block:: text
+
+   umber_slice-base
+   PASS  slack        36 of 36 items passed, 346 s
+   PASS  clocks       10 of 10 items passed, 601 s
+   PASS  mutants      2 of 2 items passed, 1875 s
+   figures: ... synth_cells=21942 ... cell_area_um2=3641.3 ... power_mw=38.853 period_ns=1.176 setup_slack_ns=0.005022 hold_slack_ns=0.002081
+   SIGNOFF PASS umber_slice-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The worst hold path at FF starts at the input ``cfg_addr[0]`` (+2.1 ps, timed from the slice's own input delay), and the worst path between the slice's registers holds by +11.4 ps at TT and +17.7 ps at SS. The bench of commit cf7cd94, with ``sense_stall``, ran in this sign-off run.
+
+The final slice reached its views in 2 h 1 min, and its sign-off run failed electrical:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1138 s
+           fail slew/func/SS: 14 pins over; worst clkbuf_leaf_5_core_clk_trunk_net_4_regs/A 0.3443 ns (at most 0.32), clkbuf_leaf_1_core_clk_trunk_net_4_regs/A 0.3439 ns (at most 0.32)
+           fail slew/func/FF: 15 pins over; worst clkbuf_leaf_5_core_clk_trunk_net_4_regs/A 0.3803 ns (at most 0.32), clkbuf_leaf_1_core_clk_trunk_net_4_regs/A 0.3799 ns (at most 0.32)
+
+The tree builder had hung 20 BUFx24 leaf buffers of the slice's south-west corner (x 3 to 43 um, y 3 to 19 um) on the level-3 buffer ``clkbuf_3_3_0_core_clk_trunk_net_4_regs`` at (65.5, 61.3) um, so their common input net ran up to 100 um. The clock tree database already had this, and r13's final slice, whose leaf buffers hung on level-4 buffers beside them, did not. The ECO stage's clock step copied a driver only for register clock pins over 60 ps, and the threshold voltage pass found nothing to swap on a BUFx24_SL driver. Commit dcf86de makes a clock buffer input over 250 ps a slow sink of its net for that step, so that the driver is copied beside its far loads and the old driver, left with no load, is removed. The final slice's ECO stage then ran again from its route (its first round added 2 clock buffers for 2 nets), and the final top, which had reached detailed routing on the failed views, was stopped and starts again from them. The base slice's ECO stage ran with the commit before; its sign-off electrical check passed.

@@ -45,18 +45,18 @@ umber_slice-base,bench_member_wait_under_traffic_cycles,1253
 umber_slice-base,bench_port_turnaround_cycles,6
 umber_slice-base,bench_sense_wait_under_traffic_cycles,6349
 umber_slice-base,bench_soft_codeword_cycles,432
-umber_slice-base,cell_area_um2,3652.2
+umber_slice-base,cell_area_um2,3641.34
 umber_slice-base,core_area_um2,13488.2
 umber_slice-base,die_area_um2,13996.8
 umber_slice-base,excepted_endpoints,0
 umber_slice-base,exceptions,2
-umber_slice-base,hold_slack_ns,0.005335
+umber_slice-base,hold_slack_ns,0.002081
 umber_slice-base,period_ns,1.176
-umber_slice-base,power_mw,38.9259
-umber_slice-base,setup_slack_ns,0.004994
-umber_slice-base,synth_cells,22022
+umber_slice-base,power_mw,38.8533
+umber_slice-base,setup_slack_ns,0.005022
+umber_slice-base,synth_cells,21942
 umber_slice-base,timed_endpoints,19184
-umber_slice-base,wire_length_um,229538
+umber_slice-base,wire_length_um,234483
 umber_slice-final,bench_channel_hold_cycles,5
 umber_slice-final,bench_cycles,62542
 umber_slice-final,bench_member_wait_under_traffic_cycles,1572

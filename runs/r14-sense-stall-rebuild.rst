@@ -34,3 +34,26 @@ The final slice reached its views in 2 h 1 min, and its sign-off run failed elec
            fail slew/func/FF: 15 pins over; worst clkbuf_leaf_5_core_clk_trunk_net_4_regs/A 0.3803 ns (at most 0.32), clkbuf_leaf_1_core_clk_trunk_net_4_regs/A 0.3799 ns (at most 0.32)
 
 The tree builder had hung 20 BUFx24 leaf buffers of the slice's south-west corner (x 3 to 43 um, y 3 to 19 um) on the level-3 buffer ``clkbuf_3_3_0_core_clk_trunk_net_4_regs`` at (65.5, 61.3) um, so their common input net ran up to 100 um. The clock tree database already had this, and r13's final slice, whose leaf buffers hung on level-4 buffers beside them, did not. The ECO stage's clock step copied a driver only for register clock pins over 60 ps, and the threshold voltage pass found nothing to swap on a BUFx24_SL driver. Commit dcf86de makes a clock buffer input over 250 ps a slow sink of its net for that step, so that the driver is copied beside its far loads and the old driver, left with no load, is removed. The final slice's ECO stage then ran again from its route (its first round added 2 clock buffers for 2 nets), and the final top, which had reached detailed routing on the failed views, was stopped and starts again from them. The base slice's ECO stage ran with the commit before; its sign-off electrical check passed.
+
+In the final slice's second ECO stage the first round copied 2 clock drivers for 2 nets and routed 3,194 nets (one DRT-1231 stop on a scan enable pin and a repeat, 56 minutes), and the second round found no clock buffer or register clock pin to copy for. Its threshold voltage pass read setup -59.7 ps after the route, swapped 80 cells to +5.1 ps, and left no pin over the slew limit (the first stage had left 15):
+
+.. code-block:: text
+
+   eco: 0 clock buffers added for 0 leaves
+   eco_vt: setup -59.7 ps, hold 5.0 ps before
+   eco_vt: 80 cells swapped for setup, setup 5.1 ps, hold 5.0 ps
+   eco_vt: slew pass 1, 0 pins over the limit, 0 drivers to swap
+   eco_vt: setup 5.1 ps, hold 5.0 ps after
+
+.. figure:: images/umber_slice-final-r14-eco.png
+
+   Final slice after its second ECO stage: the four staging banks, the context and retry tables at the link corner (north east), the channel pins on the south edge.
+
+Base top
+--------
+
+The base top was placed on the base slice's views and routed with the 0.3 um south ring. Global route left no overflow, and the detailed route ran its 12 iterations in 1 h 44 min and left 3 violations for the ECO stage. The flow's own report at that point reads setup -42.1 ps with the scan enable free (no sign-off mode has that path) and hold -3.0 ps. The first ECO round gave the 18 ``rbm_row`` clock pins their 25 ps of extra hold margin.
+
+.. figure:: images/umber_rrs-base-r14-route.png
+
+   Base top after its detailed route: four slices along the south edge, the crossbar band at the north, the accumulators at the east end.

@@ -391,3 +391,36 @@ Every run that decided something, newest last. Slack is the worst setup slack at
      - final 0 after the ECO stage (sign-off routing, drc and lvs pass); base 3 before its ECO stage
      - 19,157 final at synthesis
      - not measured
+   * - r14
+     - a980fa5 (stalled-path credits, RTL of 11d2dd2), bench of cf7cd94
+     - ``umber_slice``
+     - base: GDS after the ECO stage, SIGNOFF PASS (27 checks); final: SIGNOFF FAIL on electrical (leaf clock buffer inputs up to 380.3 ps at FF behind one far level-3 buffer)
+     - +5.0 base (sign-off)
+     - not read
+     - +2.1 base (sign-off, at the input ``cfg_addr[0]``)
+     - 0 both
+     - 0 both (sign-off routing passes)
+     - 21,942 base at synthesis
+     - not measured
+   * - r14, final slice again
+     - dcf86de (clock buffer inputs over 250 ps in the ECO clock step)
+     - ``umber_slice``
+     - final: ECO stage again from its route, no pin over the slew limit by its own extraction; sign-off FINAL_SLICE_RESULT
+     - +5.1 (flow's extraction)
+     - not read
+     - +5.0 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not measured
+   * - r14, tops
+     - a980fa5 (base), dcf86de (final)
+     - ``umber_rrs``
+     - base: global route with no overflow, detailed route to its 12th iteration (3 violations), ECO round 1 not clean (hold -7.2 ps, 2 pins over the slew limit), round 2 started; final: placed on the second final slice views, in detailed route
+     - -42.1 base after the route (flow's report, scan enable free); +10.8 base after ECO round 1 (threshold voltage pass)
+     - not read
+     - -3.0 base after the route; -7.2 base after ECO round 1
+     - 0 base
+     - base 3 before its ECO stage
+     - not read
+     - not measured

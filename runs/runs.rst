@@ -405,7 +405,7 @@ Every run that decided something, newest last. Slack is the worst setup slack at
    * - r14, final slice again
      - dcf86de (clock buffer inputs over 250 ps in the ECO clock step)
      - ``umber_slice``
-     - final: ECO stage again from its route, no pin over the slew limit by its own extraction; sign-off FINAL_SLICE_RESULT
+     - final: ECO stage again from its route, no pin over the slew limit by its own extraction; sign-off run in progress
      - +5.1 (flow's extraction)
      - not read
      - +5.0 (flow's extraction)

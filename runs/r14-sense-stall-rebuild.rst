@@ -57,3 +57,16 @@ The base top was placed on the base slice's views and routed with the 0.3 um sou
 .. figure:: images/umber_rrs-base-r14-route.png
 
    Base top after its detailed route: four slices along the south edge, the crossbar band at the north, the accumulators at the east end.
+
+The base top's first ECO round (one DRT-1231 stop on a scan enable pin of the crossbar and a repeat) was not clean by its judge, and nor was its second:
+
+.. code-block:: text
+
+   eco_judge: not clean (fast hold -7.2 ps, 2 electrical violations, 2 slew), the next round runs
+   eco: 2 clock buffers added for 2 leaves                       (second round)
+   eco_judge: slow setup 11.0 ps
+   eco_judge: not clean (fast hold -14.4 ps), the next round runs
+
+The second round's worst hold paths, read on its result with its own extraction at FF, are scan and data paths between neighbouring registers of the rebuild engine and the crossbar's member stage (``u_rebuild.failed_entry[4]`` to ``[5]`` -14.4 ps, ``u_crossbar.u_member.u_stage.skid_data[128]`` -13.5 ps), whose capture clock arrives 80.3 ps after the launch (448.9 against 368.6 ps). This is the same effect as in r11 and r12: the round's clock step put copies of a slow leaf's buffer beside its far registers, and the repair before the route did not see the new arrivals. The third round, which repairs hold and setup before its route, was running at this record's last update.
+
+Not run at this update: the final slice's sign-off run had passed every check up to slack and electrical and was still running; the final top was in its detailed route; neither top has an ECO result, a sign-off run, flat timing, a scan shift simulation or hand-off views; compare-revisions and the reset simulation were not run on the current RTL.

@@ -416,10 +416,10 @@ Every run that decided something, newest last. Slack is the worst setup slack at
    * - r14, tops
      - a980fa5 (base), dcf86de (final)
      - ``umber_rrs``
-     - base: global route with no overflow, detailed route to its 12th iteration (3 violations), ECO round 1 not clean (hold -7.2 ps, 2 pins over the slew limit), round 2 started; final: placed on the second final slice views, in detailed route
-     - -42.1 base after the route (flow's report, scan enable free); +10.8 base after ECO round 1 (threshold voltage pass)
+     - base: global route with no overflow, detailed route to its 12th iteration (3 violations), ECO rounds 1 and 2 not clean (hold -7.2 ps and 2 pins over the slew limit, then hold -14.4 ps behind two copied clock buffers), round 3 started; final: placed on the second final slice views, in detailed route
+     - -42.1 base after the route (flow's report, scan enable free); +10.8 and +11.0 base after ECO rounds 1 and 2 (judge)
      - not read
-     - -3.0 base after the route; -7.2 base after ECO round 1
+     - -3.0 base after the route; -7.2 and -14.4 base after ECO rounds 1 and 2
      - 0 base
      - base 3 before its ECO stage
      - not read

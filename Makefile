@@ -234,7 +234,16 @@ top-clean:
 # routed database ahead of the fill
 eco_folders = WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs \
   REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
-eco_round = rm -rf $(2) && mkdir -p $(2)/results && \
+# A round whose folder holds a result and the key of its start database, its
+# scripts and constraints and its settings is kept, so that a stage that was
+# stopped goes on from the first round that did not finish.
+# $(1) the start database, $(2) the settings, $(3) the commands after the route
+eco_round_key = { sha1sum $(1).odb $(1).sdc $(addprefix $(CURDIR)/flow/scripts/,eco.tcl eco_vt.tcl parasitics.tcl) \
+  $(SLICE_SDC) $(TOP_SDC) | cut -d' ' -f1; echo "$(2) $(if $(3),vt)"; } | sha1sum | cut -c1-40
+eco_round = key=$$($(call eco_round_key,$(3),$(4),$(5))) && \
+  if [ -f $(2)/round.key ] && [ "$$(cat $(2)/round.key)" = "$$key" ] && [ -f $(2)/results/6_final.odb ]; then \
+    echo "$(2): kept, its start and settings are unchanged"; else \
+  rm -rf $(2) && mkdir -p $(2)/results && \
   cp $(3).odb $(2)/results/5_route.odb && cp $(3).sdc $(2)/results/5_route.sdc && \
   { [ ! -f $(dir $(3))../reports/5_route_drc.rpt ] || cp $(dir $(3))../reports/5_route_drc.rpt $(2)/results/input_drc.rpt; } && \
   $(1) $(call eco_folders,$(2)) PARASITICS_STAGE=5_route \
@@ -247,7 +256,8 @@ eco_round = rm -rf $(2) && mkdir -p $(2)/results && \
   $(1) $(call eco_folders,$(2)) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
   $(1) $(call eco_folders,$(2)) PARASITICS_STAGE=6_final \
     RUN_SCRIPT=$(CURDIR)/flow/scripts/parasitics.tcl RUN_LOG_NAME_STEM=6_parasitics run && \
-  ls $(2)/results/6_final.odb $(2)/results/6_final.gds > /dev/null
+  ls $(2)/results/6_final.odb $(2)/results/6_final.gds > /dev/null && \
+  echo $$key > $(2)/round.key; fi
 eco_sources = $(addprefix $(1)/5_route,.odb .sdc) flow/scripts/eco.tcl flow/scripts/parasitics.tcl
 
 # Setup repair by threshold voltage alone on a routed database, judged on its

@@ -162,4 +162,4 @@ The pin order of each level is written from its repaired routed database by ``fl
 Known misses
 ------------
 
-Of the current RTL only the base revision's slice has passed sign-off, and no hand-off view of it has been written. On the RTL before it both slices and the final revision's top passed sign-off and the base revision's top did not, and the final revision's flat timing across both levels missed hold by 5.5 ps at FF on four paths from slice 3's ``rbq_row`` outputs into the rebuild engine's ``rbm_row`` registers, which the top's sign-off run, timed by the slice's views, passed. The views therefore read these paths at least 9.6 ps more optimistic than flat timing, and the top's ECO stage now repairs their hold with 25 ps more margin. These misses stand in the project's pending list and the README with their causes. Both levels' timing views rest on the typical-only SRAM models and are estimates where an arc passes through an SRAM.
+Of the current RTL both revisions' slices have passed sign-off and neither top has, and no hand-off view of it has been written. On the RTL before it both slices and the final revision's top passed sign-off and the base revision's top did not, and the final revision's flat timing across both levels missed hold by 5.5 ps at FF on four paths from slice 3's ``rbq_row`` outputs into the rebuild engine's ``rbm_row`` registers, which the top's sign-off run, timed by the slice's views, passed. The views therefore read these paths at least 9.6 ps more optimistic than flat timing, and the top's ECO stage now repairs their hold with 25 ps more margin. These misses stand in the project's pending list and the README with their causes. Both levels' timing views rest on the typical-only SRAM models and are estimates where an arc passes through an SRAM.

@@ -49,6 +49,47 @@ In the final slice's second ECO stage the first round copied 2 clock drivers for
 
    Final slice after its second ECO stage: the four staging banks, the context and retry tables at the link corner (north east), the channel pins on the south edge.
 
+Its sign-off run then passed:
+
+.. code-block:: text
+
+   umber_slice-final
+   PASS  electrical   13 of 13 items passed, 1109 s
+   PASS  clocks       10 of 10 items passed, 6657 s
+           port_skew/func/SS/core_clk 0.04619 ns (at most 0.0588), 0 of 740 port registers over
+   figures: ... synth_cells=23867 ... cell_area_um2=4019.7 ... power_mw=39.557 period_ns=1.176 setup_slack_ns=0.003712 hold_slack_ns=0.004956
+   SIGNOFF PASS umber_slice-final: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Final slice, sign-off figures
+   :header-rows: 1
+
+   * - Run
+     - Setup (ps)
+     - Hold (ps)
+     - Worst signal slew at TT (ps)
+     - Port skew at SS (ps)
+     - Cell area (um2)
+   * - r13 (earlier RTL)
+     - +4.9
+     - +4.9
+     - not read
+     - 35.6
+     - 3,929.6
+   * - r14, first ECO stage
+     - passed (figure not kept)
+     - passed (figure not kept)
+     - 356.7 (14 pins over 320)
+     - passed (figure not kept)
+     - not kept
+   * - r14, after dcf86de
+     - +3.7
+     - +5.0
+     - 300.6
+     - 46.2
+     - 4,019.7
+
+Its sign-off run took 2 h 8 min beside two top flows, most of it in the bench's Verilator build, gate-level simulation and mutants.
+
 Base top
 --------
 
@@ -69,4 +110,9 @@ The base top's first ECO round (one DRT-1231 stop on a scan enable pin of the cr
 
 The second round's worst hold paths, read on its result with its own extraction at FF, are scan and data paths between neighbouring registers of the rebuild engine and the crossbar's member stage (``u_rebuild.failed_entry[4]`` to ``[5]`` -14.4 ps, ``u_crossbar.u_member.u_stage.skid_data[128]`` -13.5 ps), whose capture clock arrives 80.3 ps after the launch (448.9 against 368.6 ps). This is the same effect as in r11 and r12: the round's clock step put copies of a slow leaf's buffer beside its far registers, and the repair before the route did not see the new arrivals. The third round, which repairs hold and setup before its route, was running at this record's last update.
 
-Not run at this update: the final slice's sign-off run had passed every check up to slack and electrical and was still running; the final top was in its detailed route; neither top has an ECO result, a sign-off run, flat timing, a scan shift simulation or hand-off views; compare-revisions and the reset simulation were not run on the current RTL.
+Final top
+---------
+
+The final top was placed on the second final slice views, and its detailed route left 3 violations for the ECO stage, whose first round was running at this record's last update.
+
+Not run at this update: neither top has an ECO result, a sign-off run, flat timing, a scan shift simulation or hand-off views; compare-revisions and the reset simulation were not run on the current RTL.

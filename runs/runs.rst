@@ -405,18 +405,18 @@ Every run that decided something, newest last. Slack is the worst setup slack at
    * - r14, final slice again
      - dcf86de (clock buffer inputs over 250 ps in the ECO clock step)
      - ``umber_slice``
-     - final: ECO stage again from its route, no pin over the slew limit by its own extraction; sign-off run in progress
-     - +5.1 (flow's extraction)
+     - final: ECO stage again from its route, no pin over the slew limit; SIGNOFF PASS (27 checks)
+     - +3.7 (sign-off)
      - not read
-     - +5.0 (flow's extraction)
+     - +5.0 (sign-off)
      - 0
-     - 0
-     - not read
+     - 0 (sign-off routing passes)
+     - 23,867 at synthesis
      - not measured
    * - r14, tops
      - a980fa5 (base), dcf86de (final)
      - ``umber_rrs``
-     - base: global route with no overflow, detailed route to its 12th iteration (3 violations), ECO rounds 1 and 2 not clean (hold -7.2 ps and 2 pins over the slew limit, then hold -14.4 ps behind two copied clock buffers), round 3 started; final: placed on the second final slice views, in detailed route
+     - base: global route with no overflow, detailed route to its 12th iteration (3 violations), ECO rounds 1 and 2 not clean (hold -7.2 ps and 2 pins over the slew limit, then hold -14.4 ps behind two copied clock buffers), round 3 started; final: routed on the second final slice views (3 violations), ECO round 1 started
      - -42.1 base after the route (flow's report, scan enable free); +10.8 and +11.0 base after ECO rounds 1 and 2 (judge)
      - not read
      - -3.0 base after the route; -7.2 and -14.4 base after ECO rounds 1 and 2

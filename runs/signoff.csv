@@ -65,15 +65,15 @@ umber_slice-final,bench_port_turnaround_cycles,6
 umber_slice-final,bench_sense_wait_under_traffic_cycles,6921
 umber_slice-final,bench_soft_codeword_cycles,432
 umber_slice-final,bench_urgent_rebuild_wait_cycles,2030
-umber_slice-final,cell_area_um2,3929.56
+umber_slice-final,cell_area_um2,4019.75
 umber_slice-final,core_area_um2,13488.2
 umber_slice-final,die_area_um2,13996.8
 umber_slice-final,excepted_endpoints,0
 umber_slice-final,exceptions,2
-umber_slice-final,hold_slack_ns,0.004854
+umber_slice-final,hold_slack_ns,0.004956
 umber_slice-final,period_ns,1.176
-umber_slice-final,power_mw,39.6482
-umber_slice-final,setup_slack_ns,0.004938
-umber_slice-final,synth_cells,24041
+umber_slice-final,power_mw,39.557
+umber_slice-final,setup_slack_ns,0.003712
+umber_slice-final,synth_cells,23867
 umber_slice-final,timed_endpoints,20288
-umber_slice-final,wire_length_um,270079
+umber_slice-final,wire_length_um,251431

@@ -6,14 +6,14 @@ Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16
 
 ## Status
 
-The RTL changed at commit 11d2dd2. A multi-sense read that waits in a slice's command slot no longer keeps credits out of the triple that it will take while the command register waits for the reread generator, so a channel that holds `rr_ready` low no longer stops the credits of the other three (interface document, Where requests meet). Every layout made before that commit is of the earlier RTL. Run r14 (`runs/r14-sense-stall-rebuild.rst`) lays both revisions out again from a clean clone. On the current RTL the base slice gives SIGNOFF PASS, and neither top has been signed off, so the design is not signed off and release 1.0 is not made.
+The RTL changed at commit 11d2dd2. A multi-sense read that waits in a slice's command slot no longer keeps credits out of the triple that it will take while the command register waits for the reread generator, so a channel that holds `rr_ready` low no longer stops the credits of the other three (interface document, Where requests meet). Every layout made before that commit is of the earlier RTL. Run r14 (`runs/r14-sense-stall-rebuild.rst`) lays both revisions out again from a clean clone. On the current RTL both slices give SIGNOFF PASS, and neither top has been signed off, so the design is not signed off and release 1.0 is not made.
 
 | Level and revision | Current RTL (commit 11d2dd2) | Earlier RTL (commit 40cc9c6) |
 | --- | --- | --- |
 | `umber_slice-base` | **SIGNOFF PASS** (r14, flow of commit a980fa5, 27 checks; setup +5.0 ps, hold +2.1 ps at the input `cfg_addr[0]`) | SIGNOFF PASS (r13 second pass, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass |
 | `umber_rrs-base` | routed (r14, 3 route violations left for the ECO stage); ECO rounds 1 and 2 not clean (hold -7.2 and -14.4 ps at FF), round 3 running at this commit; not signed off | routed (r13); its ECO stage stopped three times on DRT-1231 and gave no result; not signed off |
-| `umber_slice-final` | r14's first ECO stage failed sign-off electrical (leaf clock buffer inputs up to 380.3 ps); after commit dcf86de its ECO stage left no pin over the limit by its own extraction, and its sign-off run was in progress at this commit | SIGNOFF PASS (r13 second pass, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); scan shift and reset simulations pass |
-| `umber_rrs-final` | placed on the second final slice views and in detailed route at this commit (r14); not signed off | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
+| `umber_slice-final` | **SIGNOFF PASS** (r14, flow of commit dcf86de, 27 checks; setup +3.7 ps, hold +5.0 ps, port skew 46.2 ps); the first ECO stage of r14 had failed electrical on leaf clock buffer inputs (up to 380.3 ps) | SIGNOFF PASS (r13 second pass, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); scan shift and reset simulations pass |
+| `umber_rrs-final` | routed on the second final slice views (r14, 3 route violations left for the ECO stage); ECO round 1 running at this commit; not signed off | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
 
 `make handoff VARIANT=final` wrote every view of both levels of the final revision from r13's signed-off databases, and `write_timing_model` raised no ORD-2018 on that routed top; the error of run r12 was not reproduced and its cause is not known. No view of the base top has been written. One revision's `make signoff` from a clean checkout takes more than one working day of this machine (slice to its views about 2 hours, the top to its route about 2 hours, two or three top ECO rounds of about 45 minutes each, then the top's sign-off run), so a top is signed off only when a build folder lasts into a later session.
 
@@ -21,17 +21,17 @@ Each figure below names the run that measured it (records in `runs/`). Those of 
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slice | 850 MHz (1.176 ns) at SS, uncertainty 35 ps | worst setup +5.0 ps base (r14, sign-off); +4.9 ps final on the earlier RTL (r13, sign-off) | r14, r13 |
+| Core clock, slice | 850 MHz (1.176 ns) at SS, uncertainty 35 ps | worst setup +5.0 ps base, +3.7 ps final (r14, sign-off) | r14 |
 | Core clock, top | as above | neither top signed off on the current RTL; on earlier RTLs setup +7.8 ps final (r13, sign-off) and +0.98 ps base (r12, sign-off) | r13, r12 |
-| Hold at FF | no violation | slice +2.1 ps base (r14, sign-off, from the input `cfg_addr[0]`), +4.9 ps final on the earlier RTL (r13, sign-off); top +4.1 ps final (r13, sign-off), base +5.1 ps in r12 (sign-off) | r14, r13, r12 |
+| Hold at FF | no violation | slice +2.1 ps base (r14, sign-off, from the input `cfg_addr[0]`), +5.0 ps final (r14, sign-off); top +4.1 ps final (r13, sign-off), base +5.1 ps in r12 (sign-off) | r14, r13, r12 |
 | Hold buffers | (utilization) | slice 1,880 in r5 and r6 before the ECO stage's 107; top 2,570 at the tree, 52 at global route and 426 in the three ECO rounds (r7 and r8) | r6, r8 |
 | Flat timing across both levels | no violation | final: hold -5.5 ps at FF in func and shift, from slice 3's rbq_row registers into the rebuild engine's rbm_row registers; setup passes in all four pairs (+6.2 ps at SS in func). Base on the earlier RTL passed (setup +11.2 ps, hold +2.8 ps) | r13, r12 |
-| Port registers near the mean (design review finding 10) | within 5% of the period at every corner | slice 27.4 ps base, 35.6 ps final at SS against 58.8 (r13, sign-off); top: every port-skew item passes (sign-off; final r13, base r12) | r13, r12 |
-| Clock slew | 60 ps at TT | slice 42.7 ps base, 54.6 ps final (r13, sign-off); top passes (sign-off; final r13, base r12) | r13, r12 |
-| Signal slew | 320 ps | both slices and the final top pass (r13, sign-off electrical); base top passed in r12 | r13, r12 |
+| Port registers near the mean (design review finding 10) | within 5% of the period at every corner | slice 34.3 ps base, 46.2 ps final at SS against 58.8 (r14, sign-off); top: every port-skew item passes (sign-off; final r13, base r12) | r14, r13, r12 |
+| Clock slew | 60 ps at TT | slice 32.3 ps base, 43.8 ps final (r14, sign-off); top passes (sign-off; final r13, base r12) | r14, r13, r12 |
+| Signal slew | 320 ps | both slices pass (r14, sign-off electrical; worst 265.1 ps base, 300.6 ps final at TT); final top passed in r13, base top in r12 | r14, r13, r12 |
 | Fabric clock | 400 MHz, asynchronous | crossing bounded by set_max_delay 1.176 ns; port skew passes | r3 |
 | Modes | func and shift | both judged by sign-off at SS, TT and FF | r6, r3 |
-| Cells per slice | about 22,000 | 21,942 base at synthesis (r14), 24,041 final (r13), within the size check's 1.5 times 22,000 (sign-off size passes); 25,364 base routed and repaired in r6 | r14, r13, r6 |
+| Cells per slice | about 22,000 | 21,942 base and 23,867 final at synthesis (r14), within the size check's 1.5 times 22,000 (sign-off size passes); 25,364 base routed and repaired in r6 | r14, r6 |
 | Cells at the top | about 17,000 | 18,365 base and 19,157 final at synthesis (sign-off size passes, run alone); 24,683 base routed and repaired in r8 | r13, r8 |
 | SRAMs | 26 | 26 (six a slice, two accumulators) | r3 |
 | Die outline | strip of about 4.5:1 | 603.072 x 144.72 um (4.2:1), the goal of the locked limits | r3 |
@@ -39,8 +39,8 @@ Each figure below names the run that measured it (records in `runs/`). Those of 
 | Channels between slices | at most 12 um | 10.03 um; 5.028 um between slice 3 and the accumulators | r4 |
 | SLVT share | at most 25% of cells | slice 13.7% base, 10.8% final; top 8.0% after the ECO stage | r6, r8 |
 | Routing layers | slice M1 to M6, top M7, power M8 and M9 | as set; no signal wire above them | r6, r3 |
-| Detailed routing | no violation | both slices and the final top pass (r13, sign-off routing); base top passed in r12 | r13, r12 |
-| DRC and LVS | clean | both slices and the final top pass (r13, sign-off drc and lvs); base top passed in r12 | r13, r12 |
+| Detailed routing | no violation | both slices pass (r14, sign-off routing); final top passed in r13, base top in r12 | r14, r13, r12 |
+| DRC and LVS | clean | both slices pass (r14, sign-off drc and lvs); final top passed in r13, base top in r12 | r14, r13, r12 |
 | Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.485% base, 0.485% final (sign-off); top 1.15% VDD, 0.95% VSS with the bump sources (r8, sign-off); the final top's ir check passes (r13) | r6, r8, r13 |
 | Soft codeword at a decoder port | 432 cycles | 432 | bench |
 | Grant to first beat | at most 6 cycles | the RTL assertion holds in every bench run; port turnaround 6 cycles | bench |

@@ -414,7 +414,7 @@ Every run that decided something, newest last. Slack is the worst setup slack at
      - 23,867 at synthesis
      - not measured
    * - r14, tops
-     - a980fa5 (base), dcf86de (final)
+     - a980fa5 (base to its route, its ECO stage with the eco.tcl of dcf86de), dcf86de (final)
      - ``umber_rrs``
      - base: global route with no overflow, detailed route to its 12th iteration (3 violations), ECO rounds 1 and 2 not clean (hold -7.2 ps and 2 pins over the slew limit, then hold -14.4 ps behind two copied clock buffers), round 3 started; final: routed on the second final slice views (3 violations), ECO round 1 started
      - -42.1 base after the route (flow's report, scan enable free); +10.8 and +11.0 base after ECO rounds 1 and 2 (judge)

@@ -108,7 +108,16 @@ The base top's first ECO round (one DRT-1231 stop on a scan enable pin of the cr
    eco_judge: slow setup 11.0 ps
    eco_judge: not clean (fast hold -14.4 ps), the next round runs
 
-The second round's worst hold paths, read on its result with its own extraction at FF, are scan and data paths between neighbouring registers of the rebuild engine and the crossbar's member stage (``u_rebuild.failed_entry[4]`` to ``[5]`` -14.4 ps, ``u_crossbar.u_member.u_stage.skid_data[128]`` -13.5 ps), whose capture clock arrives 80.3 ps after the launch (448.9 against 368.6 ps). This is the same effect as in r11 and r12: the round's clock step put copies of a slow leaf's buffer beside its far registers, and the repair before the route did not see the new arrivals. The third round, which repairs hold and setup before its route, was running at this record's last update.
+The second round's worst hold paths, read on its result with its own extraction at FF, are scan and data paths between neighbouring registers of the rebuild engine and the crossbar's member stage (``u_rebuild.failed_entry[4]`` to ``[5]`` -14.4 ps, ``u_crossbar.u_member.u_stage.skid_data[128]`` -13.5 ps), whose capture clock arrives 80.3 ps after the launch (448.9 against 368.6 ps). This is the same effect as in r11 and r12: the round's clock step put copies of a slow leaf's buffer beside its far registers, and the repair before the route did not see the new arrivals. The third round, which repairs setup before its route and ends without the threshold voltage pass, repaired hold and slew but left setup short:
+
+.. code-block:: text
+
+   eco_judge: fast hold 5.2 ps
+   eco_judge: 0 pins over the slew limit
+   eco_judge: slow setup -12.5 ps
+   eco_judge: not clean (slow setup -12.5 ps), the next round runs
+
+The fourth and last round, a slew round that ends with the threshold voltage pass, was running at this record's last update.
 
 Final top
 ---------

@@ -122,6 +122,14 @@ The fourth and last round, a slew round that ends with the threshold voltage pas
 Final top
 ---------
 
-The final top was placed on the second final slice views, and its detailed route left 3 violations for the ECO stage, whose first round was running at this record's last update.
+The final top was placed on the second final slice views, and its detailed route left 3 violations for the ECO stage. Its first ECO round copied 2 clock buffers for one leaf, and after its route it was not clean:
+
+.. code-block:: text
+
+   eco_vt: setup -76.6 ps, hold -32.7 ps before
+   eco_vt: 67 cells swapped for setup, setup 17.2 ps, hold -32.7 ps
+   eco_judge: not clean (fast hold -32.7 ps, 1 electrical violations, 1 slew), the next round runs
+
+The hold paths of this round were not read. Its second round was running at this record's last update.
 
 Not run at this update: neither top has an ECO result, a sign-off run, flat timing, a scan shift simulation or hand-off views; compare-revisions and the reset simulation were not run on the current RTL.

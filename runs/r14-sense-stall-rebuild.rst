@@ -117,7 +117,16 @@ The second round's worst hold paths, read on its result with its own extraction 
    eco_judge: slow setup -12.5 ps
    eco_judge: not clean (slow setup -12.5 ps), the next round runs
 
-The fourth and last round, a slew round that ends with the threshold voltage pass, was running at this record's last update.
+The fourth and last round, a slew round that ends with the threshold voltage pass, met setup but left hold and slew short by its own extraction, and it becomes the stage's result without a judge, as the stage is written:
+
+.. code-block:: text
+
+   eco_vt: setup -22.0 ps, hold -2.3 ps before
+   eco_vt: 17 cells swapped for setup, setup 14.8 ps, hold -2.3 ps
+   eco_vt: 2 cells swapped for slew, 2 pins over the limit
+   eco_vt: setup 14.8 ps, hold -2.3 ps after
+
+The base top's sign-off run on that result had started at this record's last update and had no verdict. By the extraction above it should fail hold and electrical.
 
 Final top
 ---------

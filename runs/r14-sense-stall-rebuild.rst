@@ -126,7 +126,7 @@ The fourth and last round, a slew round that ends with the threshold voltage pas
    eco_vt: 2 cells swapped for slew, 2 pins over the limit
    eco_vt: setup 14.8 ps, hold -2.3 ps after
 
-The base top's sign-off run on that result had started at this record's last update and had no verdict. By the extraction above it should fail hold and electrical.
+At this record's last update the round's last extraction was running, and the base top's sign-off run was to follow it. By the extraction above it should fail hold and electrical.
 
 Final top
 ---------

@@ -11,7 +11,7 @@ The RTL changed at commit 11d2dd2. A multi-sense read that waits in a slice's co
 | Level and revision | Current RTL (commit 11d2dd2) | Earlier RTL (commit 40cc9c6) |
 | --- | --- | --- |
 | `umber_slice-base` | **SIGNOFF PASS** (r14, flow of commit a980fa5, 27 checks; setup +5.0 ps, hold +2.1 ps at the input `cfg_addr[0]`) | SIGNOFF PASS (r13 second pass, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass |
-| `umber_rrs-base` | routed (r14, 3 route violations left for the ECO stage); ECO stage ended after its fourth round without a clean one (last round: setup +14.8 ps, hold -2.3 ps at FF, 2 pins over the slew limit, by its own extraction); its sign-off run had no verdict at this commit; not signed off | routed (r13); its ECO stage stopped three times on DRT-1231 and gave no result; not signed off |
+| `umber_rrs-base` | routed (r14, 3 route violations left for the ECO stage); ECO stage ended after its fourth round without a clean one (last round: setup +14.8 ps, hold -2.3 ps at FF, 2 pins over the slew limit, by its own extraction); its sign-off run was to follow at this commit; not signed off | routed (r13); its ECO stage stopped three times on DRT-1231 and gave no result; not signed off |
 | `umber_slice-final` | **SIGNOFF PASS** (r14, flow of commit dcf86de, 27 checks; setup +3.7 ps, hold +5.0 ps, port skew 46.2 ps); the first ECO stage of r14 had failed electrical on leaf clock buffer inputs (up to 380.3 ps) | SIGNOFF PASS (r13 second pass, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); scan shift and reset simulations pass |
 | `umber_rrs-final` | routed on the second final slice views (r14, 3 route violations left for the ECO stage); ECO round 1 not clean (hold -32.7 ps at FF, 1 pin over the slew limit), round 2 running at this commit; not signed off | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
 

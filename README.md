@@ -61,6 +61,7 @@ Each figure below names the run that measured it (records in `runs/`). Those of 
 - The top's ECO rounds judge repairs by placement estimates before their routes, and a route moves the slice links' loop and long nets' slew from what the repair expected. The threshold voltage pass after the last route is exact but can only swap cells.
 - The slice's tree builder hung 20 leaf buffers of the final slice of r14 on one level-3 buffer up to 100 um away (inputs up to 380.3 ps at FF). The clock tree step itself is unchanged; since commit dcf86de the ECO stage copies the driver of any clock buffer whose input is over 250 ps beside its loads, and the final slice's ECO stage then left no pin over the limit. The base slice's ECO stage of r14 ran with the commit before, and its sign-off electrical check passed, so the next `make signoff` reruns that stage for the changed script.
 - The base slice of r14 holds by +2.1 ps at FF from the input `cfg_addr[0]`, timed from the slice's own input delay, which is less than the 4 to 6 ps by which flat timing has read hold worse than a block alone. Flat timing of the current RTL has not run.
+- The top's ECO stage takes its fourth round as its result without judging it. On the base top of r14 that round left hold at -2.3 ps and 2 pins over the slew limit by its own extraction, so that top needs a further hold and slew round on the stage's result before its sign-off can pass.
 - The ECO stage's clock slew step copies a slow leaf's buffer beside its far registers on the leaf's own input net. On the base top of r11 and r12 this left hold on scan paths into the rebuild engine's skid registers at -52.2 and -22.8 ps after the first round's route, which the next round repaired.
 - The ECO stage's detailed route stops with DRT-1231 on a scan enable pin of an untouched flip-flop in some rounds, although the pin had its access point, and in the base top's first round of r13 it stopped on slice 2's pins `ch_admit[0]` and then `rr_valid[0]`. The stage then repeats the repair session with that pin's net taken up before its route, and since commit a980fa5 with the nets of every pin of the same slice within 10 um of it. The cause inside the router is not known.
 - `make -n signoff` runs the sign-off recipe's shell line, because it calls `make`, and so starts the slice's sign-off run and empties its folder.

@@ -239,7 +239,7 @@ eco_folders = WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs \
 # stopped goes on from the first round that did not finish.
 # $(1) the start database, $(2) the settings, $(3) the commands after the route
 eco_round_key = { sha1sum $(1).odb $(1).sdc $(addprefix $(CURDIR)/flow/scripts/,eco.tcl eco_vt.tcl parasitics.tcl) \
-  $(SLICE_SDC) $(TOP_SDC) | cut -d' ' -f1; echo "$(2) $(if $(3),vt)"; } | sha1sum | cut -c1-40
+  $(SLICE_SDC) $(TOP_SDC) | cut -d' ' -f1; echo "$(2) $(if $(3),vt) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_COPY_HOLD_EXTRA)"; } | sha1sum | cut -c1-40
 eco_round = key=$$($(call eco_round_key,$(3),$(4),$(5))) && \
   if [ -f $(2)/round.key ] && [ "$$(cat $(2)/round.key)" = "$$key" ] && [ -f $(2)/results/6_final.odb ]; then \
     echo "$(2): kept, its start and settings are unchanged"; else \
@@ -249,7 +249,8 @@ eco_round = key=$$($(call eco_round_key,$(3),$(4),$(5))) && \
   $(1) $(call eco_folders,$(2)) PARASITICS_STAGE=5_route \
     RUN_SCRIPT=$(CURDIR)/flow/scripts/parasitics.tcl RUN_LOG_NAME_STEM=5_4_parasitics run && \
   for attempt in 1 2 3; do \
-    $(1) $(call eco_folders,$(2)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(4) \
+    $(1) $(call eco_folders,$(2)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+      ECO_COPY_HOLD_EXTRA=$(ECO_COPY_HOLD_EXTRA) $(4) \
       RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_$$attempt run && break; \
     [ $$attempt -lt 3 ] && [ -s $(2)/results/eco_access_pins.txt ] || exit 1; \
   done && $(5) \
@@ -271,6 +272,9 @@ eco_vt_pass = $(1) $(call eco_folders,$(2)) PARASITICS_STAGE=6_1_fill \
 # sign-off's on the slice of run r3
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
+# more hold margin in ps on registers moved to a copied clock buffer, whose
+# clock arrives by placement estimate until the route (eco.tcl)
+ECO_COPY_HOLD_EXTRA ?= 30
 
 .PHONY: slice-eco top-eco
 # The slice's second round ends with the threshold voltage pass on its own

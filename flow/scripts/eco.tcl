@@ -101,6 +101,7 @@ remove_fillers
 set clock_slew_limit 60.0
 set clock_group_span [ord::microns_to_dbu 10.0]
 set clock_copies 0
+set copy_members {}
 set renamed {}
 set slow_sinks [dict create]
 foreach pin [sta::all_registers -clock_pins] {
@@ -194,6 +195,9 @@ dict for {net_name slow} $slow_sinks {
     foreach iterm $members {
       $iterm disconnect
       $iterm connect $net
+      if {[[[$iterm getInst] getMaster] isSequential]} {
+        lappend copy_members [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
     }
     $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $copy setPlacementStatus PLACED
@@ -576,6 +580,43 @@ if {[info exists ::env(ECO_HOLD_EXTRA)] && [string trim $::env(ECO_HOLD_EXTRA)] 
     }
     puts "eco: [llength $pins] clock pins matching $pattern repaired with $extra ps more hold margin"
   }
+}
+
+# The copies' input nets and their own nets keep their placement estimates
+# until the route, and after the routes of run r14 the registers on copies
+# were clocked up to 80 ps later than those on their leaf, which left hold at
+# -14.4 and -32.7 ps at FF. Their clock pins therefore get ECO_COPY_HOLD_EXTRA
+# ps more hold margin in this repair.
+if {[llength $copy_members] > 0 && $::env(ECO_COPY_HOLD_EXTRA) > 0} {
+  if {![info exists hold_uncertainty]} {
+    set hold_uncertainty [dict create]
+    set sdc_in [open $::env(UMBER_SDC_FILE)]
+    foreach line [split [read $sdc_in] \n] {
+      if {[regexp {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s+\[get_clocks\s+\{?([A-Za-z_0-9]+)\}?\]} $line -> value clock_name]} {
+        dict set hold_uncertainty $clock_name $value
+      }
+    }
+    close $sdc_in
+  }
+  set copy_pins 0
+  foreach name $copy_members {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      utl::error FLW 955 "eco: no timing pin for the copied clock's load $name"
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set clock_name [get_name [lindex $clocks 0]]
+    if {![dict exists $hold_uncertainty $clock_name]} {
+      utl::error FLW 956 "eco: no hold uncertainty of $clock_name in $::env(UMBER_SDC_FILE)"
+    }
+    set_clock_uncertainty -hold [expr {[dict get $hold_uncertainty $clock_name] + $::env(ECO_COPY_HOLD_EXTRA)}] $pin
+    lappend hold_extra_pins $pin
+    incr copy_pins
+  }
+  puts "eco: $copy_pins clock pins on copied clock buffers repaired with $::env(ECO_COPY_HOLD_EXTRA) ps more hold margin"
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent 5 -verbose

@@ -322,7 +322,11 @@ top_last_slew_round = $(top_slew_round) ECO_SLEW_FRACTION=0.8
 # after the threshold voltage pass (final +7.7 ps, base +20.3 ps) and missed
 # slew (4 and 11 pins), hold (-52.2 ps on the base top, behind a clock buffer
 # that the round had copied) or one route violation, so the second round is a
-# slew round too.
+# slew round too. The fourth round is the last slew round, and a fifth of the
+# same kind on its result follows it unless it is clean, since the fourth
+# round of the base top of r14 left hold at -2.3 ps and 2 pins over the slew
+# limit. The fifth is the stage's result, judged for its log, whatever the
+# judge finds, and sign-off decides.
 top_eco_sources = $(call eco_sources,$(top_results)) flow/scripts/eco_vt.tcl flow/scripts/eco_judge.tcl $(TOP_SDC)
 # $(1) the level's flow command, $(2) the round's folder
 eco_judge = $(1) $(call eco_folders,$(2)) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_judge.tcl RUN_LOG_NAME_STEM=6_eco_judge run
@@ -348,7 +352,11 @@ top-eco: top-route
 	      $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco3,$(BUILD)/umber_rrs_eco2/results/6_final,$(top_eco_route)) && \
 	      $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco3) && \
 	      $(call eco_unless_clean,$(BUILD)/umber_rrs_eco3,$(BUILD)/umber_rrs_eco,\
-	        $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco,$(BUILD)/umber_rrs_eco3/results/6_final,$(top_last_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco))))))
+	        $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco4,$(BUILD)/umber_rrs_eco3/results/6_final,$(top_last_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco4)) && \
+	        $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco4) && \
+	        $(call eco_unless_clean,$(BUILD)/umber_rrs_eco4,$(BUILD)/umber_rrs_eco,\
+	          $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco,$(BUILD)/umber_rrs_eco4/results/6_final,$(top_last_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco)) && \
+	          $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco)))))))
 	$(top_flow) $(call eco_folders,$(BUILD)/umber_rrs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/save_layout.tcl \
 	  LAYOUT_DB=6_final.odb RUN_LOG_NAME_STEM=layout_image_6_final run
 

@@ -418,12 +418,13 @@ A round takes its timing from parasitics that the platform's RCX rules extract f
 A round makes these changes, in order:
 
 1. The fill cells are removed.
-2. Where register clock pins exceed the 60 ps slew limit at the slow corner, their leaf's loads are grouped, joining any two within 10 um. Each group holding such a pin gets a copy of the leaf's buffer at its centre, driven from the leaf's own input, and a leaf left without loads is removed.
-3. Setup is repaired without removing buffers, then hold. An endpoint that the hold repair leaves short gets a ``BUFx2`` ahead of its pin.
+2. Where register clock pins exceed the 60 ps slew limit at the slow corner, or clock buffer inputs exceed 250 ps, their leaf's loads are grouped, joining any two within 10 um. Each group holding such a pin gets a copy of the leaf's buffer at its centre, driven from the leaf's own input, and a leaf left without loads is removed.
+3. Setup is repaired without removing buffers, then hold. The registers moved to a copied buffer are clocked by placement estimates until the route, so their hold is repaired with 30 ps more margin (``ECO_COPY_HOLD_EXTRA``), and at the top the rebuild engine's ``rbm_row`` registers get 25 ps more (``TOP_HOLD_EXTRA``). An endpoint that the hold repair leaves short gets a ``BUFx2`` ahead of its pin.
 4. New and resized cells are placed with every other cell locked.
 5. A net loses its wires when its connections changed or one of its cells was added, moved or given a master of another layout. A swap between threshold voltages keeps the layout, so the net keeps its wires.
 6. The nets without wires are routed globally and in detail. The detailed router leaves the routed nets alone in its first three passes and then clears the violations that it finds, which reroutes a few hundred of them. A round with nothing to route skips both routers.
 7. The fill cells are placed again.
+8. In the slice's second round and the top's slew rounds, the routed database is extracted again and repaired by threshold voltage alone, which keeps every wire. Cells of setup paths under the margin take their SLVT twin. Cells of hold paths under the margin that have 20 ps of setup to spare take the next slower threshold voltage (SLVT to LVT, LVT to RVT). A swap that breaks the other check, or a slew limit, is taken back. Drivers of pins over the slew limit then take their SLVT twin.
 
 On the slice of run r3 the stage ran in about 2 hours 40 minutes on 4 threads, most of it in detailed routing. Its result passes sign-off's timing checks, with the figures below. The margins left are small, because the nets that the second round changed are timed with placement estimates until the final extraction.
 

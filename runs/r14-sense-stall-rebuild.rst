@@ -126,7 +126,7 @@ The fourth and last round, a slew round that ends with the threshold voltage pas
    eco_vt: 2 cells swapped for slew, 2 pins over the limit
    eco_vt: setup 14.8 ps, hold -2.3 ps after
 
-At this record's last update the round's last extraction was running, and the base top's sign-off run was to follow it. By the extraction above it should fail hold and electrical.
+The round's last extraction and the base top's sign-off run that was to follow it ended with the session, unfinished. By the extraction above that run would have failed hold and electrical.
 
 Final top
 ---------
@@ -139,6 +139,6 @@ The final top was placed on the second final slice views, and its detailed route
    eco_vt: 67 cells swapped for setup, setup 17.2 ps, hold -32.7 ps
    eco_judge: not clean (fast hold -32.7 ps, 1 electrical violations, 1 slew), the next round runs
 
-The hold paths of this round were not read. Its second round was running at this record's last update.
+The hold paths of this round were not read. Its second round ended with the session, unfinished.
 
-Not run at this update: neither top has an ECO result, a sign-off run, flat timing, a scan shift simulation or hand-off views; compare-revisions and the reset simulation were not run on the current RTL.
+The build folder did not survive into the next session, so no top of this run has an ECO result, a sign-off run, flat timing, a scan shift simulation or hand-off views, and compare-revisions and the reset simulation were not run on the current RTL. Run r15 builds both revisions again.

@@ -416,7 +416,7 @@ Every run that decided something, newest last. Slack is the worst setup slack at
    * - r14, tops
      - a980fa5 (base to its route, its ECO stage with the eco.tcl of dcf86de), dcf86de (final)
      - ``umber_rrs``
-     - base: global route with no overflow, detailed route to its 12th iteration (3 violations), ECO rounds 1 and 2 not clean (hold -7.2 ps and 2 pins over the slew limit, then hold -14.4 ps behind two copied clock buffers), round 3 not clean (setup -12.5 ps, hold +5.2 ps), round 4 not clean either (setup +14.8 ps, hold -2.3 ps, 2 pins over the slew limit) and the stage's result, sign-off to follow; final: routed on the second final slice views (3 violations), ECO round 1 not clean (hold -32.7 ps, 1 pin over the slew limit, setup +17.2 ps after its threshold voltage pass), round 2 started
+     - base: global route with no overflow, detailed route to its 12th iteration (3 violations), ECO rounds 1 and 2 not clean (hold -7.2 ps and 2 pins over the slew limit, then hold -14.4 ps behind two copied clock buffers), round 3 not clean (setup -12.5 ps, hold +5.2 ps), round 4 not clean either (setup +14.8 ps, hold -2.3 ps, 2 pins over the slew limit) and the stage's result, its sign-off run ended unfinished with the session; final: routed on the second final slice views (3 violations), ECO round 1 not clean (hold -32.7 ps, 1 pin over the slew limit, setup +17.2 ps after its threshold voltage pass), round 2 ended unfinished with the session; the build folder was lost
      - -42.1 base after the route (flow's report, scan enable free); +10.8, +11.0, -12.5 and +14.8 base after ECO rounds 1 to 4
      - not read
      - -3.0 base after the route; -7.2, -14.4, +5.2 and -2.3 base after ECO rounds 1 to 4

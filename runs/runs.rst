@@ -424,3 +424,14 @@ Every run that decided something, newest last. Slack is the worst setup slack at
      - base 3 before its ECO stage
      - not read
      - not measured
+   * - r15
+     - 0622f44 (ECO hold repair by threshold voltage, fifth top round), RTL of 11d2dd2
+     - ``umber_slice``
+     - base: GDS after the ECO stage (hold +5.4 ps by the stage's own extraction after one cell swapped), sign-off run started; final: in its ECO stage
+     - +5.4 base (ECO stage's extraction)
+     - not read
+     - +5.4 base (ECO stage's extraction)
+     - not read
+     - 0 base after the ECO stage's route
+     - not read
+     - not measured

@@ -6,14 +6,14 @@ Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16
 
 ## Status
 
-The RTL changed at commit 11d2dd2. A multi-sense read that waits in a slice's command slot no longer keeps credits out of the triple that it will take while the command register waits for the reread generator, so a channel that holds `rr_ready` low no longer stops the credits of the other three (interface document, Where requests meet). Every layout made before that commit is of the earlier RTL. Run r14 (`runs/r14-sense-stall-rebuild.rst`) lays both revisions out again from a clean clone. On the current RTL both slices give SIGNOFF PASS, and neither top has been signed off, so the design is not signed off and release 1.0 is not made.
+The RTL changed at commit 11d2dd2. A multi-sense read that waits in a slice's command slot no longer keeps credits out of the triple that it will take while the command register waits for the reread generator, so a channel that holds `rr_ready` low no longer stops the credits of the other three (interface document, Where requests meet). Every layout made before that commit is of the earlier RTL. Run r14 laid both revisions out again and signed off both slices, but its build folder was lost before either top's ECO stage ended. Run r15 (`runs/r15-eco-hold-swap.rst`) builds both revisions again from a clean clone, with the ECO stage's hold repair by threshold voltage of commit 1f87b71. Neither top has been signed off on the current RTL, so the design is not signed off and release 1.0 is not made.
 
 | Level and revision | Current RTL (commit 11d2dd2) | Earlier RTL (commit 40cc9c6) |
 | --- | --- | --- |
 | `umber_slice-base` | **SIGNOFF PASS** (r14, flow of commit a980fa5, 27 checks; setup +5.0 ps, hold +2.1 ps at the input `cfg_addr[0]`) | SIGNOFF PASS (r13 second pass, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass |
-| `umber_rrs-base` | routed (r14, 3 route violations left for the ECO stage); ECO stage ended after its fourth round without a clean one (last round: setup +14.8 ps, hold -2.3 ps at FF, 2 pins over the slew limit, by its own extraction); its sign-off run was to follow at this commit; not signed off | routed (r13); its ECO stage stopped three times on DRT-1231 and gave no result; not signed off |
+| `umber_rrs-base` | r15 in its route at this commit; r14 routed it, and its ECO stage ended after four rounds without a clean one (last round: setup +14.8 ps, hold -2.3 ps at FF, 2 pins over the slew limit, by its own extraction) before that build was lost; not signed off | routed (r13); its ECO stage stopped three times on DRT-1231 and gave no result; not signed off |
 | `umber_slice-final` | **SIGNOFF PASS** (r14, flow of commit dcf86de, 27 checks; setup +3.7 ps, hold +5.0 ps, port skew 46.2 ps); the first ECO stage of r14 had failed electrical on leaf clock buffer inputs (up to 380.3 ps) | SIGNOFF PASS (r13 second pass, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); scan shift and reset simulations pass |
-| `umber_rrs-final` | routed on the second final slice views (r14, 3 route violations left for the ECO stage); ECO round 1 not clean (hold -32.7 ps at FF, 1 pin over the slew limit), round 2 running at this commit; not signed off | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
+| `umber_rrs-final` | r15 waits for its slice's views at this commit; r14 routed it, and its first ECO round was not clean (hold -32.7 ps at FF, 1 pin over the slew limit) before that build was lost; not signed off | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
 
 `make handoff VARIANT=final` wrote every view of both levels of the final revision from r13's signed-off databases, and `write_timing_model` raised no ORD-2018 on that routed top; the error of run r12 was not reproduced and its cause is not known. No view of the base top has been written. One revision's `make signoff` from a clean checkout takes more than one working day of this machine (slice to its views about 2 hours, the top to its route about 2 hours, two or three top ECO rounds of about 45 minutes each, then the top's sign-off run), so a top is signed off only when a build folder lasts into a later session.
 

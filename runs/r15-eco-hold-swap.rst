@@ -33,3 +33,43 @@ The two slices' detailed routes ran side by side and took about 55 minutes each.
    eco_vt: setup 5.4 ps, hold 5.4 ps after
 
 The final slice's first ECO round copied 2 clock buffers for 2 leaves whose inputs were over 250 ps, and stopped once with DRT-1231 before routing 3,194 nets.
+
+The cell was on the worst hold path at FF, from the input ``cfg_addr[0]``, which r14's sign-off had read at +2.1 ps. The base slice's sign-off run then passed, with every other figure as in r14:
+
+.. code-block:: text
+
+   umber_slice-base
+   PASS  slack        36 of 36 items passed, 237 s
+           hold/func/FF 0.005382 ns (at least 0), u_ingest.g_lane[1]...word[3]$_DFF_P_/QN to u_ingest.g_lane[2]...word[4]$_DFF_P_/SI
+   PASS  clocks       10 of 10 items passed, 1872 s
+           port_skew/func/SS/core_clk 0.034299 ns (at most 0.0588), 0 of 734 port registers over
+           slew/func/TT 32.313 ps (at most 60)
+   PASS  electrical   13 of 13 items passed, 235 s
+   figures: ... synth_cells=21942 ... cell_area_um2=3641.3 ... setup_slack_ns=0.005022 hold_slack_ns=0.005382
+   SIGNOFF PASS umber_slice-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. figure:: images/umber_slice-base-r15-eco.png
+
+   Base slice after its ECO stage: the four staging banks, the context and retry tables at the link corner (north east), the channel pins on the south edge.
+
+.. list-table:: Base slice, sign-off figures
+   :header-rows: 1
+
+   * - Run
+     - Setup (ps)
+     - Hold at FF (ps)
+     - Worst hold path
+     - Port skew at SS (ps)
+     - Cell area (um2)
+   * - r14
+     - +5.0
+     - +2.1
+     - from the input ``cfg_addr[0]``
+     - 34.3
+     - 3,641.3
+   * - r15
+     - +5.0
+     - +5.4
+     - scan path between ingest registers
+     - 34.3
+     - 3,641.3

@@ -427,11 +427,11 @@ Every run that decided something, newest last. Slack is the worst setup slack at
    * - r15
      - 0622f44 (ECO hold repair by threshold voltage, fifth top round), RTL of 11d2dd2
      - ``umber_slice``
-     - base: GDS after the ECO stage (hold +5.4 ps by the stage's own extraction after one cell swapped), sign-off run started; final: in its ECO stage
-     - +5.4 base (ECO stage's extraction)
+     - base: GDS after the ECO stage (one cell swapped for hold), SIGNOFF PASS (27 checks); final: in its ECO stage
+     - +5.0 base (sign-off)
      - not read
-     - +5.4 base (ECO stage's extraction)
-     - not read
-     - 0 base after the ECO stage's route
-     - not read
+     - +5.4 base (sign-off)
+     - 0 base
+     - 0 base (sign-off routing passes)
+     - 21,942 base at synthesis
      - not measured

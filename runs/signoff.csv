@@ -50,7 +50,7 @@ umber_slice-base,core_area_um2,13488.2
 umber_slice-base,die_area_um2,13996.8
 umber_slice-base,excepted_endpoints,0
 umber_slice-base,exceptions,2
-umber_slice-base,hold_slack_ns,0.002081
+umber_slice-base,hold_slack_ns,0.005382
 umber_slice-base,period_ns,1.176
 umber_slice-base,power_mw,38.8533
 umber_slice-base,setup_slack_ns,0.005022

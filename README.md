@@ -10,20 +10,20 @@ The RTL changed at commit 11d2dd2. A multi-sense read that waits in a slice's co
 
 | Level and revision | Current RTL (commit 11d2dd2) | Earlier RTL (commit 40cc9c6) |
 | --- | --- | --- |
-| `umber_slice-base` | **SIGNOFF PASS** (r14, flow of commit a980fa5, 27 checks; setup +5.0 ps, hold +2.1 ps at the input `cfg_addr[0]`) | SIGNOFF PASS (r13 second pass, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass |
+| `umber_slice-base` | **SIGNOFF PASS** (r15, flow of commit 0622f44, 27 checks; setup +5.0 ps, hold +5.4 ps, port skew 34.3 ps) | SIGNOFF PASS (r13 second pass, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass |
 | `umber_rrs-base` | r15 in its route at this commit; r14 routed it, and its ECO stage ended after four rounds without a clean one (last round: setup +14.8 ps, hold -2.3 ps at FF, 2 pins over the slew limit, by its own extraction) before that build was lost; not signed off | routed (r13); its ECO stage stopped three times on DRT-1231 and gave no result; not signed off |
 | `umber_slice-final` | **SIGNOFF PASS** (r14, flow of commit dcf86de, 27 checks; setup +3.7 ps, hold +5.0 ps, port skew 46.2 ps); the first ECO stage of r14 had failed electrical on leaf clock buffer inputs (up to 380.3 ps) | SIGNOFF PASS (r13 second pass, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); scan shift and reset simulations pass |
 | `umber_rrs-final` | r15 waits for its slice's views at this commit; r14 routed it, and its first ECO round was not clean (hold -32.7 ps at FF, 1 pin over the slew limit) before that build was lost; not signed off | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
 
 `make handoff VARIANT=final` wrote every view of both levels of the final revision from r13's signed-off databases, and `write_timing_model` raised no ORD-2018 on that routed top; the error of run r12 was not reproduced and its cause is not known. No view of the base top has been written. One revision's `make signoff` from a clean checkout takes more than one working day of this machine (slice to its views about 2 hours, the top to its route about 2 hours, two or three top ECO rounds of about 45 minutes each, then the top's sign-off run), so a top is signed off only when a build folder lasts into a later session.
 
-Each figure below names the run that measured it (records in `runs/`). Those of r14 and the testbench row are of the current RTL. Run r13 used the RTL of commit 40cc9c6, and runs up to r12 the RTL before it, whose slices' sign-off figures are those of r6 and whose tops' are those of r12 unless a row names r8.
+Each figure below names the run that measured it (records in `runs/`). Those of r14 and r15 and the testbench row are of the current RTL. Run r13 used the RTL of commit 40cc9c6, and runs up to r12 the RTL before it, whose slices' sign-off figures are those of r6 and whose tops' are those of r12 unless a row names r8.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slice | 850 MHz (1.176 ns) at SS, uncertainty 35 ps | worst setup +5.0 ps base, +3.7 ps final (r14, sign-off) | r14 |
+| Core clock, slice | 850 MHz (1.176 ns) at SS, uncertainty 35 ps | worst setup +5.0 ps base (r15, sign-off), +3.7 ps final (r14, sign-off) | r15, r14 |
 | Core clock, top | as above | neither top signed off on the current RTL; on earlier RTLs setup +7.8 ps final (r13, sign-off) and +0.98 ps base (r12, sign-off) | r13, r12 |
-| Hold at FF | no violation | slice +2.1 ps base (r14, sign-off, from the input `cfg_addr[0]`), +5.0 ps final (r14, sign-off); top +4.1 ps final (r13, sign-off), base +5.1 ps in r12 (sign-off) | r14, r13, r12 |
+| Hold at FF | no violation | slice +5.4 ps base (r15, sign-off), +5.0 ps final (r14, sign-off); top +4.1 ps final (r13, sign-off), base +5.1 ps in r12 (sign-off) | r14, r13, r12 |
 | Hold buffers | (utilization) | slice 1,880 in r5 and r6 before the ECO stage's 107; top 2,570 at the tree, 52 at global route and 426 in the three ECO rounds (r7 and r8) | r6, r8 |
 | Flat timing across both levels | no violation | final: hold -5.5 ps at FF in func and shift, from slice 3's rbq_row registers into the rebuild engine's rbm_row registers; setup passes in all four pairs (+6.2 ps at SS in func). Base on the earlier RTL passed (setup +11.2 ps, hold +2.8 ps) | r13, r12 |
 | Port registers near the mean (design review finding 10) | within 5% of the period at every corner | slice 34.3 ps base, 46.2 ps final at SS against 58.8 (r14, sign-off); top: every port-skew item passes (sign-off; final r13, base r12) | r14, r13, r12 |
@@ -60,7 +60,7 @@ Each figure below names the run that measured it (records in `runs/`). Those of 
 - The slices' Liberty views, written by OpenROAD's `write_timing_model`, leave the constraints' derates out and carry no slew limit, and their checks are single values at a zero input slew. Each input's setup and hold check is raised by what the derates cost its worst path inside the slice, and the top's constraints set the slew limit at the slices' pins.
 - The top's ECO rounds judge repairs by placement estimates before their routes, and a route moves the slice links' loop and long nets' slew from what the repair expected. The threshold voltage pass after the last route is exact but can only swap cells.
 - The slice's tree builder hung 20 leaf buffers of the final slice of r14 on one level-3 buffer up to 100 um away (inputs up to 380.3 ps at FF). The clock tree step itself is unchanged; since commit dcf86de the ECO stage copies the driver of any clock buffer whose input is over 250 ps beside its loads, and the final slice's ECO stage then left no pin over the limit. The base slice's ECO stage of r14 ran with the commit before, and its sign-off electrical check passed, so the next `make signoff` reruns that stage for the changed script.
-- The base slice of r14 holds by +2.1 ps at FF from the input `cfg_addr[0]`, timed from the slice's own input delay, which is less than the 4 to 6 ps by which flat timing has read hold worse than a block alone. Flat timing of the current RTL has not run.
+- Hold inside a slice has read 4 to 6 ps worse in flat timing than in the slice alone. The base slice of r15 holds by +5.4 ps at FF and the final slice of r14 by +5.0 ps, and flat timing of the current RTL has not run.
 - The top's ECO stage takes its fourth round as its result without judging it. On the base top of r14 that round left hold at -2.3 ps and 2 pins over the slew limit by its own extraction, so that top needs a further hold and slew round on the stage's result before its sign-off can pass.
 - The ECO stage's clock slew step copies a slow leaf's buffer beside its far registers on the leaf's own input net. On the base top of r11 and r12 this left hold on scan paths into the rebuild engine's skid registers at -52.2 and -22.8 ps after the first round's route, which the next round repaired.
 - The ECO stage's detailed route stops with DRT-1231 on a scan enable pin of an untouched flip-flop in some rounds, although the pin had its access point, and in the base top's first round of r13 it stopped on slice 2's pins `ch_admit[0]` and then `rr_valid[0]`. The stage then repeats the repair session with that pin's net taken up before its route, and since commit a980fa5 with the nets of every pin of the same slice within 10 um of it. The cause inside the router is not known.

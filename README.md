@@ -23,7 +23,7 @@ Each figure below names the run that measured it (records in `runs/`). Those of 
 | --- | --- | --- | --- |
 | Core clock, slice | 850 MHz (1.176 ns) at SS, uncertainty 35 ps | worst setup +5.0 ps base (r15, sign-off), +3.7 ps final (r14, sign-off) | r15, r14 |
 | Core clock, top | as above | neither top signed off on the current RTL; on earlier RTLs setup +7.8 ps final (r13, sign-off) and +0.98 ps base (r12, sign-off) | r13, r12 |
-| Hold at FF | no violation | slice +5.4 ps base (r15, sign-off), +5.0 ps final (r14, sign-off); top +4.1 ps final (r13, sign-off), base +5.1 ps in r12 (sign-off) | r14, r13, r12 |
+| Hold at FF | no violation | slice +5.4 ps base (r15, sign-off), +5.0 ps final (r14, sign-off); top +4.1 ps final (r13, sign-off), base +5.1 ps in r12 (sign-off) | r15, r14, r13, r12 |
 | Hold buffers | (utilization) | slice 1,880 in r5 and r6 before the ECO stage's 107; top 2,570 at the tree, 52 at global route and 426 in the three ECO rounds (r7 and r8) | r6, r8 |
 | Flat timing across both levels | no violation | final: hold -5.5 ps at FF in func and shift, from slice 3's rbq_row registers into the rebuild engine's rbm_row registers; setup passes in all four pairs (+6.2 ps at SS in func). Base on the earlier RTL passed (setup +11.2 ps, hold +2.8 ps) | r13, r12 |
 | Port registers near the mean (design review finding 10) | within 5% of the period at every corner | slice 34.3 ps base, 46.2 ps final at SS against 58.8 (r14, sign-off); top: every port-skew item passes (sign-off; final r13, base r12) | r14, r13, r12 |

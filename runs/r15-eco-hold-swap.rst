@@ -73,3 +73,14 @@ The cell was on the worst hold path at FF, from the input ``cfg_addr[0]``, which
      - scan path between ingest registers
      - 34.3
      - 3,641.3
+
+The base slice's scan shift simulation on its repaired database and the base revision's four-state reset simulation were run beside the tops' flows, ahead of the order that ``make signoff`` gives them, and passed:
+
+.. code-block:: text
+
+   umber_slice: 1176 shift cycles, pattern seen by each chain longer than its length
+   chain  length  inverting  bits checked  wrong  result
+       0     524  no                  652      0  pass
+       7     523  yes                 653      0  pass
+   SCAN SIM PASS
+   FOUR STATE PASS: 223 cycles, no unknown control output

@@ -10,7 +10,7 @@ The RTL changed at commit 11d2dd2. A multi-sense read that waits in a slice's co
 
 | Level and revision | Current RTL (commit 11d2dd2) | Earlier RTL (commit 40cc9c6) |
 | --- | --- | --- |
-| `umber_slice-base` | **SIGNOFF PASS** (r15, flow of commit 0622f44, 27 checks; setup +5.0 ps, hold +5.4 ps, port skew 34.3 ps) | SIGNOFF PASS (r13 second pass, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass |
+| `umber_slice-base` | **SIGNOFF PASS** (r15, flow of commit 0622f44, 27 checks; setup +5.0 ps, hold +5.4 ps, port skew 34.3 ps); scan shift simulation (eight chains of 523 to 524) and the base revision's reset simulation pass | SIGNOFF PASS (r13 second pass, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass |
 | `umber_rrs-base` | r15 in its route at this commit; r14 routed it, and its ECO stage ended after four rounds without a clean one (last round: setup +14.8 ps, hold -2.3 ps at FF, 2 pins over the slew limit, by its own extraction) before that build was lost; not signed off | routed (r13); its ECO stage stopped three times on DRT-1231 and gave no result; not signed off |
 | `umber_slice-final` | **SIGNOFF PASS** (r14, flow of commit dcf86de, 27 checks; setup +3.7 ps, hold +5.0 ps, port skew 46.2 ps); the first ECO stage of r14 had failed electrical on leaf clock buffer inputs (up to 380.3 ps) | SIGNOFF PASS (r13 second pass, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); scan shift and reset simulations pass |
 | `umber_rrs-final` | r15 waits for its slice's views at this commit; r14 routed it, and its first ECO round was not clean (hold -32.7 ps at FF, 1 pin over the slew limit) before that build was lost; not signed off | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
@@ -47,8 +47,8 @@ Each figure below names the run that measured it (records in `runs/`). Those of 
 | Protocol models | pass | tag lifecycle 1,337,420 states, pipeline 420,049 states, final revision's ageing 187,694 states, no error | make model |
 | Testbench, coverage, mutants | pass | 12 of 12 runs in both revisions at commit cf7cd94, with the credit edge sweep and the stalled command path case (`sense_stall`); lines 99.70%, branches 99.65%; mutants 27 of 30 and 16 of 20 at the top (r3's check), 27 of 30 and 17 of 20 over the base slice's modules, 28 of 30 and 15 of 20 over the final slice's (sign-off) | bench, r6 |
 | Gate-level bench | pass | slice: 24 of 24 items, both revisions; top: 24 of 24 items, both revisions (sign-off) | r6, r8, r9 |
-| Four-state reset simulation | no control output unknown after reset | pass, both revisions (223 cycles) | r13 |
-| Scan shift, every chain | no wrong bit | pass on r13's repaired slices (eight chains of 523 to 524 flip-flops base, 557 to 558 final) and on r13's repaired final top (nine chains, 5,468 shift cycles); the base top of the current RTL not yet run | r13 |
+| Four-state reset simulation | no control output unknown after reset | pass, base revision on the current RTL (223 cycles, r15); final revision on the earlier RTL (r13) | r15, r13 |
+| Scan shift, every chain | no wrong bit | pass on r15's repaired base slice (eight chains of 523 to 524 flip-flops); on the earlier RTL, pass on r13's repaired final slice (557 to 558) and final top (nine chains, 5,468 shift cycles); no top of the current RTL run yet | r15, r13 |
 
 ## Open items and known weaknesses
 

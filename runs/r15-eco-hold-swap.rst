@@ -32,7 +32,16 @@ The two slices' detailed routes ran side by side and took about 55 minutes each.
    eco_vt: hold pass 1, 1 cells swapped (0 taken back for setup or slew), setup 5.4 ps, hold 5.4 ps
    eco_vt: setup 5.4 ps, hold 5.4 ps after
 
-The final slice's first ECO round copied 2 clock buffers for 2 leaves whose inputs were over 250 ps, and stopped once with DRT-1231 before routing 3,194 nets.
+The final slice's first ECO round copied 2 clock buffers for 2 leaves whose inputs were over 250 ps, and stopped once with DRT-1231 before routing 3,194 nets. These are buffer inputs, not register clock pins, so no register took the copies' extra hold margin. Its second round routed 367 nets, and its threshold voltage pass read the same figures as in r14 and found no hold path under the margin:
+
+.. code-block:: text
+
+   eco_vt: setup -59.7 ps, hold 5.0 ps before
+   eco_vt: 80 cells swapped for setup, setup 5.1 ps, hold 5.0 ps
+   eco_vt: 0 cells swapped for hold, setup 5.1 ps, hold 5.0 ps
+   eco_vt: setup 5.1 ps, hold 5.0 ps after
+
+The final slice reached its views 4 h 28 min after the run started, beside the base slice and then the base top.
 
 The cell was on the worst hold path at FF, from the input ``cfg_addr[0]``, which r14's sign-off had read at +2.1 ps. The base slice's sign-off run then passed, with every other figure as in r14:
 

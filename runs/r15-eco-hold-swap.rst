@@ -93,3 +93,15 @@ The base slice's scan shift simulation on its repaired database and the base rev
        7     523  yes                 653      0  pass
    SCAN SIM PASS
    FOUR STATE PASS: 223 cycles, no unknown control output
+
+Tops
+----
+
+Both tops were placed on their slices' views and globally routed with no overflow:
+
+.. code-block:: text
+
+   base   Total          4990406        730396           14.64%             0 /  0 /  0
+   final  Total          4990174        717879           14.39%             0 /  0 /  0
+
+With three flows and a sign-off run side by side on 15 cores, the base top's detailed route took about 35 minutes an iteration at first, against 1 h 44 min for all 12 in r14, and it was in its seventh iteration (98 violations) at this record's last update. The final top was in its detailed route. Neither top has an ECO result, and their sign-off runs, flat timing, scan shift simulations, hand-off views and compare-revisions were not run. The final slice's sign-off run was still running.

@@ -435,3 +435,14 @@ Every run that decided something, newest last. Slack is the worst setup slack at
      - 0 base (sign-off routing passes)
      - 21,942 base at synthesis
      - not measured
+   * - r15, tops
+     - 0622f44
+     - ``umber_rrs``
+     - base: global route with no overflow, detailed route in its seventh iteration (98 violations); final: global route with no overflow, detailed route started
+     - not read
+     - not read
+     - not read
+     - 0 both
+     - not reached
+     - not read
+     - not measured

@@ -104,4 +104,11 @@ Both tops were placed on their slices' views and globally routed with no overflo
    base   Total          4990406        730396           14.64%             0 /  0 /  0
    final  Total          4990174        717879           14.39%             0 /  0 /  0
 
-With three flows and a sign-off run side by side on 15 cores, the base top's detailed route took about 35 minutes an iteration at first, against 1 h 44 min for all 12 in r14, and it was in its seventh iteration (98 violations) at this record's last update. The final top was in its detailed route. Neither top has an ECO result, and their sign-off runs, flat timing, scan shift simulations, hand-off views and compare-revisions were not run. The final slice's sign-off run had passed 19 checks after 2 h 10 min (slack, electrical, clocks, routing, equiv and lvs among them), with the bench, gate-level simulation, mutants, drc and ir still to run at this record's last update, so it has no verdict here. The base top's detailed route was in its tenth iteration (19 violations).
+With three flows and a sign-off run side by side on 15 cores, the base top's detailed route took about 35 minutes an iteration at first, against 1 h 44 min for all 12 in r14, and it was in its seventh iteration (98 violations) at this record's last update. The final top was in its detailed route. Neither top has an ECO result, and their sign-off runs, flat timing, scan shift simulations, hand-off views and compare-revisions were not run. The final slice's sign-off run then passed after 2 h 53 min, with r14's figures, so runs/signoff.csv was left unchanged by ``--record``:
+
+.. code-block:: text
+
+   figures: ... synth_cells=23867 ... cell_area_um2=4019.7 ... setup_slack_ns=0.003712 hold_slack_ns=0.004956
+   SIGNOFF PASS umber_slice-final: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The base top's detailed route was in its tenth iteration (19 violations).

@@ -427,7 +427,7 @@ Every run that decided something, newest last. Slack is the worst setup slack at
    * - r15
      - 0622f44 (ECO hold repair by threshold voltage, fifth top round), RTL of 11d2dd2
      - ``umber_slice``
-     - base: GDS after the ECO stage (one cell swapped for hold), SIGNOFF PASS (27 checks); final: in its ECO stage
+     - base: GDS after the ECO stage (one cell swapped for hold), SIGNOFF PASS (27 checks); final: ECO stage with r14's figures, SIGNOFF PASS (27 checks; setup +3.7 ps, hold +5.0 ps)
      - +5.0 base (sign-off)
      - not read
      - +5.4 base (sign-off)

@@ -12,7 +12,7 @@ The RTL changed at commit 11d2dd2. A multi-sense read that waits in a slice's co
 | --- | --- | --- |
 | `umber_slice-base` | **SIGNOFF PASS** (r15, flow of commit 0622f44, 27 checks; setup +5.0 ps, hold +5.4 ps, port skew 34.3 ps); scan shift simulation (eight chains of 523 to 524) and the base revision's reset simulation pass | SIGNOFF PASS (r13 second pass, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass |
 | `umber_rrs-base` | r15: global route with no overflow, detailed route in its tenth iteration (19 violations) at this commit; r14 routed it, and its ECO stage ended after four rounds without a clean one (last round: setup +14.8 ps, hold -2.3 ps at FF, 2 pins over the slew limit, by its own extraction) before that build was lost; not signed off | routed (r13); its ECO stage stopped three times on DRT-1231 and gave no result; not signed off |
-| `umber_slice-final` | **SIGNOFF PASS** (r14, flow of commit dcf86de, 27 checks; setup +3.7 ps, hold +5.0 ps, port skew 46.2 ps); r15 repeated its ECO stage's figures, and its sign-off run had passed 19 checks, slack, electrical and clocks among them, with no verdict yet at this commit; the first ECO stage of r14 had failed electrical on leaf clock buffer inputs (up to 380.3 ps) | SIGNOFF PASS (r13 second pass, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); scan shift and reset simulations pass |
+| `umber_slice-final` | **SIGNOFF PASS** (r15, flow of commit 0622f44, 27 checks; setup +3.7 ps, hold +5.0 ps, the figures of r14); the first ECO stage of r14 had failed electrical on leaf clock buffer inputs (up to 380.3 ps) | SIGNOFF PASS (r13 second pass, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); scan shift and reset simulations pass |
 | `umber_rrs-final` | r15: placed on the final slice views, global route with no overflow, detailed route running at this commit; r14 routed it, and its first ECO round was not clean (hold -32.7 ps at FF, 1 pin over the slew limit) before that build was lost; not signed off | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
 
 `make handoff VARIANT=final` wrote every view of both levels of the final revision from r13's signed-off databases, and `write_timing_model` raised no ORD-2018 on that routed top; the error of run r12 was not reproduced and its cause is not known. No view of the base top has been written. One revision's `make signoff` from a clean checkout takes more than one working day of this machine (slice to its views about 2 hours, the top to its route about 2 hours, two or three top ECO rounds of about 45 minutes each, then the top's sign-off run), so a top is signed off only when a build folder lasts into a later session.

@@ -356,7 +356,7 @@ top-eco: top-route
 	        $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco4) && \
 	        $(call eco_unless_clean,$(BUILD)/umber_rrs_eco4,$(BUILD)/umber_rrs_eco,\
 	          $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco,$(BUILD)/umber_rrs_eco4/results/6_final,$(top_last_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco)) && \
-	          $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco)))))))
+	          $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco))))))
 	$(top_flow) $(call eco_folders,$(BUILD)/umber_rrs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/save_layout.tcl \
 	  LAYOUT_DB=6_final.odb RUN_LOG_NAME_STEM=layout_image_6_final run
 

@@ -406,7 +406,19 @@ CI_OUT = $(BUILD)/ci
 
 .PHONY: ci ci-function ci-flow reset-sim scan-sim scan-sim-top scan-sim-bad
 ci:
+	flow/check/recipes.sh
 	$(MAKE) -j2 ci-function ci-flow
+
+# every recipe of both revisions, parsed by the shell and not run, and the
+# check's own bad case, a recipe with one parenthesis too many
+.PHONY: recipe-check recipe-check-bad
+recipe-check:
+	flow/check/recipes.sh
+recipe-check-bad:
+	! flow/check/recipes.sh tests/cases/recipe_stray_paren.mk > $(BUILD)/recipe_check_bad.log 2>&1
+	grep "^recipes:" $(BUILD)/recipe_check_bad.log
+	grep -q "recipe_stray_paren.mk:[0-9]*: recipe-check-stray-paren\] Error" $(BUILD)/recipe_check_bad.log
+	[ $$(grep -c "Error" $(BUILD)/recipe_check_bad.log) -eq 2 ]
 
 ci-function:
 	signoff run signoff/umber_rrs.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/umber_rrs-function -j 6
@@ -471,20 +483,25 @@ flat-timing-bad:
 	grep -q "^flat timing: FAIL, drivers without parasitics: 1\($$\|,\)" $(flat_bad)/func-slow.log
 
 # every level from its sources to GDS, then the sign-off command and the
-# project's own checks; a failing check does not stop the ones after it. The
+# project's own checks; a failing check does not stop the ones after it, but
+# a failing top ECO stage leaves no top to judge, so the top's sign-off run
+# and the checks after it are then not run and the target fails. The
 # slice's sign-off run goes beside the top's flow once the slice's views are
 # written, at half the threads. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) slice-abstract
 	mkdir -p $(BUILD)/signoff_logs
-	status=0; \
+	status=0; eco=0; \
 	signoff run signoff/umber_slice.toml -D variant=$(VARIANT) -j 4 $(SIGNOFF_ARGS) \
 	  > $(BUILD)/signoff_logs/umber_slice.log 2>&1 & slice_run=$$!; \
-	$(MAKE) top-eco || status=2; \
+	$(MAKE) top-eco || eco=1; \
 	wait $$slice_run || status=1; \
 	tail -n 2 $(BUILD)/signoff_logs/umber_slice.log; \
-	[ $$status -ne 2 ] || exit 1; \
+	if [ $$eco -ne 0 ]; then \
+	  echo "umber_rrs-$(VARIANT): make top-eco failed, so the top's sign-off run and the checks after it did not run"; \
+	  exit 1; \
+	fi; \
 	signoff run signoff/umber_rrs.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) slice-clocks top-clocks || status=1; \

@@ -407,6 +407,7 @@ CI_OUT = $(BUILD)/ci
 .PHONY: ci ci-function ci-flow reset-sim scan-sim scan-sim-top scan-sim-bad
 ci:
 	flow/check/recipes.sh
+	tests/eco/run.sh
 	$(MAKE) -j2 ci-function ci-flow
 
 # every recipe of both revisions, parsed by the shell and not run, and the
@@ -419,6 +420,20 @@ recipe-check-bad:
 	grep "^recipes:" $(BUILD)/recipe_check_bad.log
 	grep -q "recipe_stray_paren.mk:[0-9]*: recipe-check-stray-paren\] Error" $(BUILD)/recipe_check_bad.log
 	[ $$(grep -c "Error" $(BUILD)/recipe_check_bad.log) -eq 2 ]
+
+# the top's ECO stage with a stand-in flow command, which runs no tool
+# (tests/eco/run.sh), and the check's own bad case, the stage with its judge's
+# test turned round, which must take the first round as clean
+.PHONY: eco-stage-check eco-stage-check-bad
+eco-stage-check:
+	tests/eco/run.sh
+eco-stage-check-bad:
+	mkdir -p $(BUILD)
+	sed 's|if \[ -f $$(1)/results/eco_clean.txt \]|if [ ! -f $$(1)/results/eco_clean.txt ]|' Makefile > $(BUILD)/eco_stage_bad.mk
+	! cmp -s Makefile $(BUILD)/eco_stage_bad.mk
+	! tests/eco/run.sh $(BUILD)/eco_stage_bad.mk > $(BUILD)/eco_stage_bad.log 2>&1
+	grep "^eco stage: FAIL" $(BUILD)/eco_stage_bad.log
+	grep -q "^eco stage: FAIL, no clean round: judged: 'umber_rrs_eco1', expected" $(BUILD)/eco_stage_bad.log
 
 ci-function:
 	signoff run signoff/umber_rrs.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/umber_rrs-function -j 6

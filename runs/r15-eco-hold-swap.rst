@@ -111,4 +111,4 @@ With three flows and a sign-off run side by side on 15 cores, the base top's det
    figures: ... synth_cells=23867 ... cell_area_um2=4019.7 ... setup_slack_ns=0.003712 hold_slack_ns=0.004956
    SIGNOFF PASS umber_slice-final: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The base top's detailed route was in its tenth iteration (19 violations).
+The base top's detailed route was in its tenth iteration (19 violations) at the last reading. The build folder was then lost with the machine, so neither top of this run reached its ECO stage, and run r16 starts both revisions again.

@@ -438,11 +438,22 @@ Every run that decided something, newest last. Slack is the worst setup slack at
    * - r15, tops
      - 0622f44
      - ``umber_rrs``
-     - base: global route with no overflow, detailed route in its seventh iteration (98 violations); final: global route with no overflow, detailed route started
+     - base: global route with no overflow, detailed route in its tenth iteration (19 violations) at the last reading; final: global route with no overflow, in detailed route; the build folder was lost with the machine, so neither top has an ECO result or a sign-off run
      - not read
      - not read
      - not read
      - 0 both
+     - not reached
+     - not read
+     - not measured
+   * - r16
+     - 52ec7ac (``make signoff`` as committed, both revisions from a clean clone), RTL of 11d2dd2
+     - both
+     - running, see ``r16-make-signoff.rst``
+     - not read
+     - not read
+     - not read
+     - not read
      - not reached
      - not read
      - not measured

@@ -1,0 +1,20 @@
+r16: make signoff as committed, both revisions from a clean clone
+==================================================================
+
+The build folder of r15 was lost with its machine while both tops were in detailed route. Runs r14 and r15 had run the steps of ``make signoff`` as separate makes, so that the top's ECO stage could still change while the slices ran, and ``make signoff`` itself had not run since the top's fifth ECO round was added (commit 0622f44). As committed there, its ``top-eco`` recipe does not parse (``/bin/sh: 1: Syntax error: ")" unexpected``), so ``make signoff`` ends after the slice's sign-off run with no top. Commit 52ec7ac mends the recipe, and this run uses ``make signoff`` as it is, on the RTL of commit 11d2dd2, in a clean clone of 52ec7ac with its build folder outside the clone:
+
+.. code-block:: text
+
+   make top-synth VARIANT=V                          (beside the slice's flow; seconds)
+   make signoff VARIANT=base SIGNOFF_ARGS=--record
+   make slice-abstract VARIANT=final                 (once the base slice was placed)
+   make signoff VARIANT=final SIGNOFF_ARGS=--record  (once the base top was placed)
+
+The final revision takes its pins from the base revision's placed databases, so its slice starts once the base slice is placed, and its ``make signoff`` once the base top is placed.
+
+Before the run, the two checks that commits fe851a5 and f0c723e add to CI were run on 52ec7ac: ``make recipe-check`` parsed 165 recipe lines in each revision with no error, and ``make eco-stage-check`` passed its 4 cases. On the Makefile of 12c113f the first fails with the error above, in both revisions, and the second with 22 items.
+
+Results
+-------
+
+The run started at 10:59 on 15 cores, both revisions side by side.

@@ -6,14 +6,18 @@ Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16
 
 ## Status
 
-The RTL changed at commit 11d2dd2. A multi-sense read that waits in a slice's command slot no longer keeps credits out of the triple that it will take while the command register waits for the reread generator, so a channel that holds `rr_ready` low no longer stops the credits of the other three (interface document, Where requests meet). Every layout made before that commit is of the earlier RTL. Run r14 laid both revisions out again and signed off both slices, but its build folder was lost before either top's ECO stage ended. Run r15 (`runs/r15-eco-hold-swap.rst`) builds both revisions again from a clean clone, with the ECO stage's hold repair by threshold voltage of commit 1f87b71. Neither top has been signed off on the current RTL, so the design is not signed off and release 1.0 is not made.
+The RTL changed at commit 11d2dd2. A multi-sense read that waits in a slice's command slot no longer keeps credits out of the triple that it will take while the command register waits for the reread generator, so a channel that holds `rr_ready` low no longer stops the credits of the other three (interface document, Where requests meet). Every layout made before that commit is of the earlier RTL. Runs r14 and r15 signed off both slices on it, but their build folders were lost before either top's ECO stage had a result. Neither top has been signed off on the current RTL, so the design is not signed off and release 1.0 is not made. Run r16 (`runs/r16-make-signoff.rst`) runs `make signoff VARIANT=base` and `VARIANT=final` with `--record` from a clean clone of commit 52ec7ac.
+
+The recipes of `make signoff` parse in both revisions (`make recipe-check`, in CI), and the top's ECO stage runs its rounds in the order that the Makefile gives when a stand-in replaces the flow command (`make eco-stage-check`, in CI). On a real top the stage's first four rounds have run (r14's base top), with the Makefile from before the fourth round's judge and the fifth round were added; those two have run only with the stand-in.
+
+`runs/signoff.csv` holds the figures of each level's last sign-off run with `--record`: the base slice's from r15 and the final slice's from r14, on the current RTL, the base top's from r12 and the final top's from r13, on earlier RTLs. No top of the current RTL has such a run.
 
 | Level and revision | Current RTL (commit 11d2dd2) | Earlier RTL (commit 40cc9c6) |
 | --- | --- | --- |
 | `umber_slice-base` | **SIGNOFF PASS** (r15, flow of commit 0622f44, 27 checks; setup +5.0 ps, hold +5.4 ps, port skew 34.3 ps); scan shift simulation (eight chains of 523 to 524) and the base revision's reset simulation pass | SIGNOFF PASS (r13 second pass, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass |
-| `umber_rrs-base` | r15: global route with no overflow, detailed route in its tenth iteration (19 violations) at this commit; r14 routed it, and its ECO stage ended after four rounds without a clean one (last round: setup +14.8 ps, hold -2.3 ps at FF, 2 pins over the slew limit, by its own extraction) before that build was lost; not signed off | routed (r13); its ECO stage stopped three times on DRT-1231 and gave no result; not signed off |
+| `umber_rrs-base` | r16: `make signoff` running; r15: global route with no overflow, build lost in its detailed route (19 violations at its tenth iteration); r14: ECO stage ended after four rounds without a clean one (last round: setup +14.8 ps, hold -2.3 ps at FF, 2 pins over the slew limit, by its own extraction), build lost before its sign-off run ended; not signed off | routed (r13); its ECO stage stopped three times on DRT-1231 and gave no result; not signed off |
 | `umber_slice-final` | **SIGNOFF PASS** (r15, flow of commit 0622f44, 27 checks; setup +3.7 ps, hold +5.0 ps, the figures of r14); the first ECO stage of r14 had failed electrical on leaf clock buffer inputs (up to 380.3 ps) | SIGNOFF PASS (r13 second pass, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); scan shift and reset simulations pass |
-| `umber_rrs-final` | r15: placed on the final slice views, global route with no overflow, detailed route running at this commit; r14 routed it, and its first ECO round was not clean (hold -32.7 ps at FF, 1 pin over the slew limit) before that build was lost; not signed off | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
+| `umber_rrs-final` | r16: `make signoff` running; r15: global route with no overflow, build lost in its detailed route; r14: first ECO round not clean (hold -32.7 ps at FF, 1 pin over the slew limit), build lost in its second round; not signed off | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
 
 `make handoff VARIANT=final` wrote every view of both levels of the final revision from r13's signed-off databases, and `write_timing_model` raised no ORD-2018 on that routed top; the error of run r12 was not reproduced and its cause is not known. No view of the base top has been written. One revision's `make signoff` from a clean checkout takes more than one working day of this machine (slice to its views about 2 hours, the top to its route about 2 hours, two or three top ECO rounds of about 45 minutes each, then the top's sign-off run), so a top is signed off only when a build folder lasts into a later session.
 
@@ -61,10 +65,11 @@ Each figure below names the run that measured it (records in `runs/`). Those of 
 - The top's ECO rounds judge repairs by placement estimates before their routes, and a route moves the slice links' loop and long nets' slew from what the repair expected. The threshold voltage pass after the last route is exact but can only swap cells.
 - The slice's tree builder hung 20 leaf buffers of the final slice of r14 on one level-3 buffer up to 100 um away (inputs up to 380.3 ps at FF). The clock tree step itself is unchanged; since commit dcf86de the ECO stage copies the driver of any clock buffer whose input is over 250 ps beside its loads, and the final slice's ECO stage then left no pin over the limit. The base slice's ECO stage of r14 ran with the commit before, and its sign-off electrical check passed, so the next `make signoff` reruns that stage for the changed script.
 - Hold inside a slice has read 4 to 6 ps worse in flat timing than in the slice alone. The base slice of r15 holds by +5.4 ps at FF and the final slice of r14 by +5.0 ps, and flat timing of the current RTL has not run.
-- The top's ECO stage takes its fourth round as its result without judging it. On the base top of r14 that round left hold at -2.3 ps and 2 pins over the slew limit by its own extraction, so that top needs a further hold and slew round on the stage's result before its sign-off can pass.
+- The top's ECO stage takes its fifth round's result whatever the round's judge finds, and sign-off then decides. The fourth round of the base top of r14 left hold at -2.3 ps and 2 pins over the slew limit by its own extraction. The fourth round's judge and the fifth round have run only with the stand-in flow command of `make eco-stage-check`.
 - The ECO stage's clock slew step copies a slow leaf's buffer beside its far registers on the leaf's own input net. On the base top of r11 and r12 this left hold on scan paths into the rebuild engine's skid registers at -52.2 and -22.8 ps after the first round's route, which the next round repaired.
 - The ECO stage's detailed route stops with DRT-1231 on a scan enable pin of an untouched flip-flop in some rounds, although the pin had its access point, and in the base top's first round of r13 it stopped on slice 2's pins `ch_admit[0]` and then `rr_valid[0]`. The stage then repeats the repair session with that pin's net taken up before its route, and since commit a980fa5 with the nets of every pin of the same slice within 10 um of it. The cause inside the router is not known.
 - `make -n signoff` runs the sign-off recipe's shell line, because it calls `make`, and so starts the slice's sign-off run and empties its folder.
+- The recipe check only parses. The stage check runs the top's ECO stage alone, with a stand-in flow command. CI runs no other long target's recipe, so their logic is checked only when they run.
 - The specification's sustained rate (0.833 to 0.841 beats a cycle a slice with all sixteen channels at full rate) comes from a run that is not one of the testbench's runs.
 - The credit edge test sweeps one channel of slice 0 with one seed. A header four cycles before the pulse can only be placed with a second header on another lane, because the block gives no credit to a lane whose header is at the sequencer.
 - Mutants 22 (`word_sop`) and 25 (`member_pointer`) of the slice's draw survive in both revisions. The specification gives no outcome at the pins that would tell 22 apart, and 25 changes nothing seen at the pins.
@@ -87,10 +92,12 @@ The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), 
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command of CI (`.ci/run`): lock, design, testbench, coverage and mutants at the top, lock, design and testbench of the slice, the slice through global placement with its early sign-off run and the floorplan check, and the top's early run on its synthesised netlist. |
+| `make ci` | The test command of CI (`.ci/run`): the recipe check and the ECO stage check below, then lock, design, testbench, coverage and mutants at the top, lock, design and testbench of the slice, the slice through global placement with its early sign-off run and the floorplan check, and the top's early run on its synthesised netlist. |
 | `make place` | Both levels through placement: slice, its abstract, then the top. |
 | `make slice-route`, `make top-route` | A level through clock tree, routing, fill and GDS (the top after the slice and its views). |
-| `make signoff` | Every level of the selected revision from a clean checkout to GDS and through its ECO stage, with `signoff run` on the slice beside the top's flow and then on the top (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), flat timing, the clock reports, the scan shift simulations of the routed levels and the reset simulation. It takes hours and runs outside CI. |
+| `make signoff` | Every level of the selected revision from a clean checkout to GDS and through its ECO stage, with `signoff run` on the slice beside the top's flow and then on the top (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), flat timing, the clock reports, the scan shift simulations of the routed levels and the reset simulation. If `make top-eco` fails, it says so and stops before the top's sign-off run, with a failure. It takes hours and runs outside CI. |
+| `make recipe-check` | Every recipe of the Makefile and `flow/handoff.mk` in both revisions, expanded by make and parsed by `/bin/sh -n` in place of make's shell, so that nothing runs (`flow/check/recipes.sh`); `make recipe-check-bad` is its own bad case, a recipe with one parenthesis too many. |
+| `make eco-stage-check` | `make top-eco` with a stand-in for the top's flow command that runs no tool (`tests/eco/run.sh`): which rounds run with which settings, which result the stage takes, that unchanged inputs run no round and that a stopped stage keeps its finished rounds; `make eco-stage-check-bad` is its own bad case, the stage with its judge's test turned round. |
 | `make slice-clocks`, `make top-clocks` | Insertion delay by group of sinks (registers, SRAMs and slices) at both corners. |
 | `make flat-timing` | Setup and hold across both levels in both modes, from the final netlists and per-corner parasitics that the two `signoff run`s wrote (run it after them). |
 | `make flat-timing-bad` | The flat timing check's own bad case: the top's parasitics without one net, which must fail. |

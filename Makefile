@@ -416,6 +416,7 @@ ci:
 recipe-check:
 	flow/check/recipes.sh
 recipe-check-bad:
+	mkdir -p $(BUILD)
 	! flow/check/recipes.sh tests/cases/recipe_stray_paren.mk > $(BUILD)/recipe_check_bad.log 2>&1
 	grep "^recipes:" $(BUILD)/recipe_check_bad.log
 	grep -q "recipe_stray_paren.mk:[0-9]*: recipe-check-stray-paren\] Error" $(BUILD)/recipe_check_bad.log

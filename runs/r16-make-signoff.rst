@@ -1,7 +1,7 @@
 r16: make signoff as committed, both revisions from a clean clone
 ==================================================================
 
-The build folder of r15 was lost with its machine while both tops were in detailed route. Runs r14 and r15 had run the steps of ``make signoff`` as separate makes, so that the top's ECO stage could still change while the slices ran, and ``make signoff`` itself had not run since the top's fifth ECO round was added (commit 0622f44). As committed there, its ``top-eco`` recipe does not parse (``/bin/sh: 1: Syntax error: ")" unexpected``), so ``make signoff`` ends after the slice's sign-off run with no top. Commit 52ec7ac mends the recipe, and this run uses ``make signoff`` as it is, on the RTL of commit 11d2dd2, in a clean clone of 52ec7ac with its build folder outside the clone:
+The build folder of r15 was lost with its machine while both tops were in detailed route. Runs r14 and r15 ran the steps of ``make signoff`` as separate makes. This run uses ``make signoff`` itself, as committed at 52ec7ac, on the RTL of commit 11d2dd2, in a clean clone with its build folder outside the clone:
 
 .. code-block:: text
 

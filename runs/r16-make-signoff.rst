@@ -18,3 +18,14 @@ Results
 -------
 
 The run started at 10:59 on 15 cores, both revisions side by side.
+
+Base slice: routed at 11:38 (detailed route 2 violations in its last pass before 0), ECO stage and views by 12:14, with the figures of r15 (the threshold voltage pass swapped the same one cell for hold, 2.3 to 5.4 ps). Its sign-off run beside the top's flow passed at 12:49, with r15's figures, so ``--record`` left runs/signoff.csv unchanged:
+
+.. code-block:: text
+
+   figures: ... synth_cells=21942 ... cell_area_um2=3641.3 power_mw=38.853 setup_slack_ns=0.005022 hold_slack_ns=0.005382
+   SIGNOFF PASS umber_slice-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Base top: global route with no overflow (14.64% of the tracks, as in r15), in detailed route at 12:53 (17,768 violations after its first pass).
+
+Final slice: routed, in its ECO stage at 12:53.

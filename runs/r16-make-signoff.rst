@@ -29,3 +29,9 @@ Base slice: routed at 11:38 (detailed route 2 violations in its last pass before
 Base top: global route with no overflow (14.64% of the tracks, as in r15), in detailed route at 12:53 (17,768 violations after its first pass).
 
 Final slice: routed, in its ECO stage at 12:53.
+
+At 14:53:
+
+- Final slice: ECO stage and views written (its threshold voltage pass ended at setup 5.1 ps and hold 5.0 ps by its own extraction); its sign-off run is beside the final top's flow.
+- Base top: detailed route ended at its twelfth iteration with 11 violations (14:35), then fill, GDS and the layout picture. ``make top-eco`` then started its first round (``umber_rrs: routed database changed``), whose repair before the route resized 53 drivers for slew and buffered the nets still over 288 ps, and it is in that round's detailed route.
+- Final top: globally routed, in detailed route (102 violations at about its seventh iteration).

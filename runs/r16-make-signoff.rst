@@ -35,3 +35,7 @@ At 14:53:
 - Final slice: ECO stage and views written (its threshold voltage pass ended at setup 5.1 ps and hold 5.0 ps by its own extraction); its sign-off run is beside the final top's flow.
 - Base top: detailed route ended at its twelfth iteration with 11 violations (14:35), then fill, GDS and the layout picture. ``make top-eco`` then started its first round (``umber_rrs: routed database changed``), whose repair before the route resized 53 drivers for slew and buffered the nets still over 288 ps, and it is in that round's detailed route.
 - Final top: globally routed, in detailed route (102 violations at about its seventh iteration).
+
+.. figure:: images/umber_rrs-base-r16-route.png
+
+   Base top of r16 after its detailed route, fill and GDS, before the ECO stage: four slices along the south edge, the crossbar band at the north, the accumulators at the east end.

@@ -39,3 +39,39 @@ At 14:53:
 .. figure:: images/umber_rrs-base-r16-route.png
 
    Base top of r16 after its detailed route, fill and GDS, before the ECO stage: four slices along the south edge, the crossbar band at the north, the accumulators at the east end.
+
+At 16:20:
+
+- Final slice: its sign-off run passed at 15:39 with r14's figures, so ``--record`` left runs/signoff.csv unchanged:
+
+  .. code-block:: text
+
+     figures: ... synth_cells=23867 ... cell_area_um2=4019.7 power_mw=39.557 setup_slack_ns=0.003712 hold_slack_ns=0.004956
+     SIGNOFF PASS umber_slice-final: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+- Base top: the first ECO round's detailed route reached 0 violations. Its threshold voltage pass after the route, on its own extraction:
+
+  .. code-block:: text
+
+     eco_vt: setup -31.4 ps, hold -18.6 ps before
+     eco_vt: 34 cells swapped for setup, setup 28.5 ps, hold -18.6 ps
+     eco_vt: 52 cells swapped for hold, setup 28.5 ps, hold -8.3 ps
+     eco_vt: 1 cells swapped for slew, 13 pins over the limit
+     eco_vt: setup 28.5 ps, hold -8.3 ps after
+
+  The round's judge (15:45) found it not clean, and the stage went on to its second round, which was in its repair session at this record's last update:
+
+  .. code-block:: text
+
+     eco_judge: slow hold 10.1 ps
+     eco_judge: fast hold -8.3 ps
+     eco_judge: 13 pins over the slew limit
+     eco_judge: slow setup 28.5 ps
+     eco_judge: 0 routing violations in 5_route_drc.rpt
+     eco_judge: not clean (fast hold -8.3 ps, 13 electrical violations, 13 slew), the next round runs
+
+  The 13 pins are between 322.8 and 327.8 ps against 320 ps.
+
+- Final top: global route with no overflow (14.39% of the tracks), detailed route ended at its twelfth iteration with 3 violations (15:15), and its ECO stage is in its first round.
+
+Neither top has reached its sign-off run. The runs end with the session.

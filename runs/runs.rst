@@ -449,11 +449,11 @@ Every run that decided something, newest last. Slack is the worst setup slack at
    * - r16
      - 52ec7ac (``make signoff`` as committed, both revisions from a clean clone), RTL of 11d2dd2
      - both
-     - running, see ``r16-make-signoff.rst``
+     - slices: SIGNOFF PASS both, with the figures of r15 (base) and r14 (final); base top: routed (11 violations), ECO round 1 not clean by its judge, round 2 running; final top: routed (3 violations), ECO round 1 running; runs end with the session
+     - +28.5 base top after ECO round 1 (judge)
      - not read
-     - not read
-     - not read
-     - not read
-     - not reached
-     - not read
+     - -8.3 base top after ECO round 1 (judge)
+     - 0 both tops
+     - 0 after the base top's ECO round 1
+     - 21,942 and 23,867 slices at synthesis
      - not measured

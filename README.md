@@ -6,18 +6,18 @@ Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16
 
 ## Status
 
-The RTL changed at commit 11d2dd2. A multi-sense read that waits in a slice's command slot no longer keeps credits out of the triple that it will take while the command register waits for the reread generator, so a channel that holds `rr_ready` low no longer stops the credits of the other three (interface document, Where requests meet). Every layout made before that commit is of the earlier RTL. Runs r14 and r15 signed off both slices on it, but their build folders were lost before either top's ECO stage had a result. Neither top has been signed off on the current RTL, so the design is not signed off and release 1.0 is not made. Run r16 (`runs/r16-make-signoff.rst`) runs `make signoff VARIANT=base` and `VARIANT=final` with `--record` from a clean clone of commit 52ec7ac.
+The RTL changed at commit 11d2dd2. A multi-sense read that waits in a slice's command slot no longer keeps credits out of the triple that it will take while the command register waits for the reread generator, so a channel that holds `rr_ready` low no longer stops the credits of the other three (interface document, Where requests meet). Every layout made before that commit is of the earlier RTL. Runs r14 and r15 signed off both slices on it, but their build folders were lost before either top's ECO stage had a result. Neither top has been signed off on the current RTL, so the design is not signed off and release 1.0 is not made. Run r16 (`runs/r16-make-signoff.rst`) runs `make signoff VARIANT=base` and `VARIANT=final` with `--record` from a clean clone of commit 52ec7ac. It signed off both slices again with their earlier figures, and both tops are in their ECO stages; the base top's first round was judged not clean and its second round runs.
 
-The recipes of `make signoff` parse in both revisions (`make recipe-check`, in CI), and the top's ECO stage runs its rounds in the order that the Makefile gives when a stand-in replaces the flow command (`make eco-stage-check`, in CI). On a real top the stage's first four rounds have run (r14's base top), with the Makefile from before the fourth round's judge and the fifth round were added; those two have run only with the stand-in.
+The recipes of `make signoff` parse in both revisions (`make recipe-check`, in CI), and the top's ECO stage runs its rounds in the order that the Makefile gives when a stand-in replaces the flow command (`make eco-stage-check`, in CI). On a real top the stage's first four rounds have run (r14's base top), with the Makefile from before the fourth round's judge and the fifth round were added; those two have run only with the stand-in. In r16 the stage as committed judged the base top's first round and went on to its second.
 
 `runs/signoff.csv` holds the figures of each level's last sign-off run with `--record`: the base slice's from r15 and the final slice's from r14, on the current RTL, the base top's from r12 and the final top's from r13, on earlier RTLs. No top of the current RTL has such a run.
 
 | Level and revision | Current RTL (commit 11d2dd2) | Earlier RTL (commit 40cc9c6) |
 | --- | --- | --- |
-| `umber_slice-base` | **SIGNOFF PASS** (r15, flow of commit 0622f44, 27 checks; setup +5.0 ps, hold +5.4 ps, port skew 34.3 ps); scan shift simulation (eight chains of 523 to 524) and the base revision's reset simulation pass | SIGNOFF PASS (r13 second pass, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass |
-| `umber_rrs-base` | r16: `make signoff` running; r15: global route with no overflow, build lost in its detailed route (19 violations at its tenth iteration); r14: ECO stage ended after four rounds without a clean one (last round: setup +14.8 ps, hold -2.3 ps at FF, 2 pins over the slew limit, by its own extraction), build lost before its sign-off run ended; not signed off | routed (r13); its ECO stage stopped three times on DRT-1231 and gave no result; not signed off |
-| `umber_slice-final` | **SIGNOFF PASS** (r15, flow of commit 0622f44, 27 checks; setup +3.7 ps, hold +5.0 ps, the figures of r14); the first ECO stage of r14 had failed electrical on leaf clock buffer inputs (up to 380.3 ps) | SIGNOFF PASS (r13 second pass, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); scan shift and reset simulations pass |
-| `umber_rrs-final` | r16: `make signoff` running; r15: global route with no overflow, build lost in its detailed route; r14: first ECO round not clean (hold -32.7 ps at FF, 1 pin over the slew limit), build lost in its second round; not signed off | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
+| `umber_slice-base` | **SIGNOFF PASS** (r15, flow of commit 0622f44, and r16 under `make signoff` at 52ec7ac with the same figures, 27 checks; setup +5.0 ps, hold +5.4 ps, port skew 34.3 ps); scan shift simulation (eight chains of 523 to 524) and the base revision's reset simulation pass | SIGNOFF PASS (r13 second pass, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass |
+| `umber_rrs-base` | r16: global route with no overflow, detailed route 11 violations after 12 iterations, ECO round 1 not clean by its judge (setup +28.5 ps, hold -8.3 ps at FF, 13 pins at 322.8 to 327.8 ps against 320 ps), round 2 running at this commit; r15: global route with no overflow, build lost in its detailed route (19 violations at its tenth iteration); r14: ECO stage ended after four rounds without a clean one (last round: setup +14.8 ps, hold -2.3 ps at FF, 2 pins over the slew limit, by its own extraction), build lost before its sign-off run ended; not signed off | routed (r13); its ECO stage stopped three times on DRT-1231 and gave no result; not signed off |
+| `umber_slice-final` | **SIGNOFF PASS** (r15, flow of commit 0622f44, and r16 under `make signoff` at 52ec7ac, 27 checks; setup +3.7 ps, hold +5.0 ps, the figures of r14); the first ECO stage of r14 had failed electrical on leaf clock buffer inputs (up to 380.3 ps) | SIGNOFF PASS (r13 second pass, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); scan shift and reset simulations pass |
+| `umber_rrs-final` | r16: global route with no overflow, detailed route 3 violations after 12 iterations, ECO round 1 running at this commit; r15: global route with no overflow, build lost in its detailed route; r14: first ECO round not clean (hold -32.7 ps at FF, 1 pin over the slew limit), build lost in its second round; not signed off | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
 
 `make handoff VARIANT=final` wrote every view of both levels of the final revision from r13's signed-off databases, and `write_timing_model` raised no ORD-2018 on that routed top; the error of run r12 was not reproduced and its cause is not known. No view of the base top has been written. One revision's `make signoff` from a clean checkout takes more than one working day of this machine (slice to its views about 2 hours, the top to its route about 2 hours, two or three top ECO rounds of about 45 minutes each, then the top's sign-off run), so a top is signed off only when a build folder lasts into a later session.
 

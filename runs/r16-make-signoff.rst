@@ -40,7 +40,7 @@ At 14:53:
 
    Base top of r16 after its detailed route, fill and GDS, before the ECO stage: four slices along the south edge, the crossbar band at the north, the accumulators at the east end.
 
-At 16:20:
+At 16:15:
 
 - Final slice: its sign-off run passed at 15:39 with r14's figures, so ``--record`` left runs/signoff.csv unchanged:
 

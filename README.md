@@ -19,7 +19,7 @@ The recipes of `make signoff` parse in both revisions (`make recipe-check`, in C
 | `umber_slice-final` | **SIGNOFF PASS** (r15, flow of commit 0622f44, and r16 under `make signoff` at 52ec7ac, 27 checks; setup +3.7 ps, hold +5.0 ps, the figures of r14); the first ECO stage of r14 had failed electrical on leaf clock buffer inputs (up to 380.3 ps) | SIGNOFF PASS (r13 second pass, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); scan shift and reset simulations pass |
 | `umber_rrs-final` | r16: global route with no overflow, detailed route 3 violations after 12 iterations, ECO round 1 running at this commit; r15: global route with no overflow, build lost in its detailed route; r14: first ECO round not clean (hold -32.7 ps at FF, 1 pin over the slew limit), build lost in its second round; not signed off | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
 
-`make handoff VARIANT=final` wrote every view of both levels of the final revision from r13's signed-off databases, and `write_timing_model` raised no ORD-2018 on that routed top; the error of run r12 was not reproduced and its cause is not known. No view of the base top has been written. One revision's `make signoff` from a clean checkout takes more than one working day of this machine (slice to its views about 2 hours, the top to its route about 2 hours, two or three top ECO rounds of about 45 minutes each, then the top's sign-off run), so a top is signed off only when a build folder lasts into a later session.
+`make handoff VARIANT=final` wrote every view of both levels of the final revision from r13's signed-off databases, and `write_timing_model` raised no ORD-2018 on that routed top; the error of run r12 was not reproduced and its cause is not known. No view of the base top has been written. In r16, with both revisions side by side on 15 cores, the base revision's `make signoff` took 1 h 15 min to the slice's views, 2 h 30 min more to the routed top and about an hour for the top's first ECO round, and the slice's sign-off run took 35 minutes beside the top's flow. A top whose ECO stage needs more than two rounds, then its sign-off run, therefore does not end within one working day of such a machine, and is signed off only when a build folder lasts into a later session.
 
 Each figure below names the run that measured it (records in `runs/`). Those of r14 and r15 and the testbench row are of the current RTL. Run r13 used the RTL of commit 40cc9c6, and runs up to r12 the RTL before it, whose slices' sign-off figures are those of r6 and whose tops' are those of r12 unless a row names r8.
 

@@ -600,7 +600,8 @@ if {[llength $copy_members] > 0 && $::env(ECO_COPY_HOLD_EXTRA) > 0} {
   }
   set copy_pins 0
   foreach name $copy_members {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # bare brackets only, since odb names keep their own escapes
+    set pin [get_pins -quiet [string map {\\[ \\[ \\] \\] [ \\[ ] \\]} $name]]
     if {[llength $pin] != 1} {
       utl::error FLW 955 "eco: no timing pin for the copied clock's load $name"
     }

@@ -408,6 +408,7 @@ CI_OUT = $(BUILD)/ci
 ci:
 	flow/check/recipes.sh
 	tests/eco/run.sh
+	$(MAKE) liberty-clocks-bad
 	$(MAKE) -j2 ci-function ci-flow
 
 # every recipe of both revisions, parsed by the shell and not run, and the
@@ -428,6 +429,7 @@ recipe-check-bad:
 .PHONY: eco-stage-check eco-stage-check-bad
 eco-stage-check:
 	tests/eco/run.sh
+	$(MAKE) liberty-clocks-bad
 eco-stage-check-bad:
 	mkdir -p $(BUILD)
 	sed 's|if \[ -f $$(1)/results/eco_clean.txt \]|if [ ! -f $$(1)/results/eco_clean.txt ]|' Makefile > $(BUILD)/eco_stage_bad.mk

@@ -65,5 +65,19 @@ handoff-slice: $(call handoff_inputs,umber_slice) $(slice_views)
 	  { echo "umber_slice: the views are not those of the database, see make slice-abstract"; exit 1; }
 	$(call write_handoff,umber_slice,$(slice_flow))
 
+# the top's views time the AHB-Lite pins on hclk at every corner
+liberty_clocks = awk -v prefix=ahb_ -v clock=hclk -f flow/check/liberty_clocks.awk
+
 handoff-top: $(call handoff_inputs,umber_rrs) top-abstract
 	$(call write_handoff,umber_rrs,$(top_flow))
+	for corner in slow typical fast; do \
+	  $(liberty_clocks) $(HANDOFF)/umber_rrs/umber_rrs_$$corner.lib || exit 1; \
+	done
+
+# the check's own bad case: one ahb_* check on core_clk
+.PHONY: liberty-clocks-bad
+liberty-clocks-bad:
+	mkdir -p $(BUILD)
+	! $(liberty_clocks) tests/cases/liberty_ahb_on_core_clk.lib > $(BUILD)/liberty_clocks_bad.log
+	cat $(BUILD)/liberty_clocks_bad.log
+	grep -q "^liberty_clocks: FAIL, 1 timing groups of ahb_\* pins on another clock" $(BUILD)/liberty_clocks_bad.log

@@ -92,7 +92,7 @@ The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), 
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command of CI (`.ci/run`): the recipe check and the ECO stage check below, then lock, design, testbench, coverage and mutants at the top, lock, design and testbench of the slice, the slice through global placement with its early sign-off run and the floorplan check, and the top's early run on its synthesised netlist. |
+| `make ci` | The test command of CI (`.ci/run`): the recipe check, the ECO stage check and the Liberty clock check's bad case below, then lock, design, testbench, coverage and mutants at the top, lock, design and testbench of the slice, the slice through global placement with its early sign-off run and the floorplan check, and the top's early run on its synthesised netlist. |
 | `make place` | Both levels through placement: slice, its abstract, then the top. |
 | `make slice-route`, `make top-route` | A level through clock tree, routing, fill and GDS (the top after the slice and its views). |
 | `make signoff` | Every level of the selected revision from a clean checkout to GDS and through its ECO stage, with `signoff run` on the slice beside the top's flow and then on the top (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), flat timing, the clock reports, the scan shift simulations of the routed levels and the reset simulation. If `make top-eco` fails, it says so and stops before the top's sign-off run, with a failure. It takes hours and runs outside CI. |
@@ -106,7 +106,7 @@ The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), 
 | `make VARIANT=final ...` | Any target for the final revision, built in `build/final` with `UMBER_FINAL` defined and the base revision's pins. |
 | `make slice-grt`, `make top-grt` | A level through its clock tree and global route, where a change is judged before detailed routing. |
 | `make compare-revisions` | Outline, pins and macros of the two revisions' routed databases at both levels; `make compare-revisions-bad` is its own bad case. |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and pin order of both levels, for the revision selected. |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and pin order of both levels, for the revision selected. It fails if a file is missing or empty, or if a timing group of an `ahb_*` pin in the top's Liberty views is related to any clock but `hclk` (`flow/check/liberty_clocks.awk`; `make liberty-clocks-bad` is its own bad case, in CI). |
 | `make release` | `make signoff` for both revisions, the revision comparison and both sets of hand-off views. |
 | `make top-congestion` | A few rounds of global routing on the placed top, to read the band's congestion. |
 | `make model` | The Murphi models of the tag lifecycle, the sequencer pipeline and the final revision's ageing (outside CI). |

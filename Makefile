@@ -325,13 +325,21 @@ top_last_slew_round = $(top_slew_round) ECO_SLEW_FRACTION=0.8
 # slew round too. The fourth round is the last slew round, and a fifth of the
 # same kind on its result follows it unless it is clean, since the fourth
 # round of the base top of r14 left hold at -2.3 ps and 2 pins over the slew
-# limit. The fifth is the stage's result, judged for its log, whatever the
-# judge finds, and sign-off decides.
+# limit. The fifth is the stage's result unless a sixth of the same kind on
+# its result is clean, since the fifth round of the base top of r16 left one
+# net that its own route had moved to 346.6 ps. A sixth round that is not
+# clean leaves the fifth as the stage's result, and sign-off decides.
 top_eco_sources = $(call eco_sources,$(top_results)) flow/scripts/eco_vt.tcl flow/scripts/eco_judge.tcl $(TOP_SDC)
 # $(1) the level's flow command, $(2) the round's folder
 eco_judge = $(1) $(call eco_folders,$(2)) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_judge.tcl RUN_LOG_NAME_STEM=6_eco_judge run
 # $(1) a judged round's folder, $(2) the stage's folder, $(3) the rounds after
 eco_unless_clean = if [ -f $(1)/results/eco_clean.txt ]; then rm -rf $(2) && mv $(1) $(2); else $(3); fi
+top_sixth_round = $(BUILD)/umber_rrs_eco6
+top_sixth = if [ ! -f $(BUILD)/umber_rrs_eco/results/eco_clean.txt ]; then \
+  $(call eco_round,$(top_flow),$(top_sixth_round),$(BUILD)/umber_rrs_eco/results/6_final,$(top_last_slew_round),$(call eco_vt_pass,$(top_flow),$(top_sixth_round))) && \
+  $(call eco_judge,$(top_flow),$(top_sixth_round)) && \
+  if [ -f $(top_sixth_round)/results/eco_clean.txt ]; then rm -rf $(BUILD)/umber_rrs_eco && mv $(top_sixth_round) $(BUILD)/umber_rrs_eco; \
+  else echo "umber_rrs: the sixth ECO round is not clean, the fifth round's result stays"; fi; fi
 # the judge of one round's folder, for a record or its own bad case (the
 # slice's first round, which leaves misses for the second)
 ECO_JUDGE_FOLDER ?= $(BUILD)/umber_slice_eco
@@ -356,7 +364,8 @@ top-eco: top-route
 	        $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco4) && \
 	        $(call eco_unless_clean,$(BUILD)/umber_rrs_eco4,$(BUILD)/umber_rrs_eco,\
 	          $(call eco_round,$(top_flow),$(BUILD)/umber_rrs_eco,$(BUILD)/umber_rrs_eco4/results/6_final,$(top_last_slew_round),$(call eco_vt_pass,$(top_flow),$(BUILD)/umber_rrs_eco)) && \
-	          $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco))))))
+	          $(call eco_judge,$(top_flow),$(BUILD)/umber_rrs_eco) && \
+	          $(top_sixth))))))
 	$(top_flow) $(call eco_folders,$(BUILD)/umber_rrs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/save_layout.tcl \
 	  LAYOUT_DB=6_final.odb RUN_LOG_NAME_STEM=layout_image_6_final run
 

@@ -59,7 +59,7 @@ At 16:15:
      eco_vt: 1 cells swapped for slew, 13 pins over the limit
      eco_vt: setup 28.5 ps, hold -8.3 ps after
 
-  The round's judge (15:45) found it not clean, and the stage went on to its second round, which was in its repair session at this record's last update:
+  The round's judge (15:45) found it not clean, and the stage went on to its second round:
 
   .. code-block:: text
 
@@ -72,6 +72,100 @@ At 16:15:
 
   The 13 pins are between 322.8 and 327.8 ps against 320 ps.
 
-- Final top: global route with no overflow (14.39% of the tracks), detailed route ended at its twelfth iteration with 3 violations (15:15), and its ECO stage is in its first round.
+- Final top: global route with no overflow (14.39% of the tracks), detailed route ended at its twelfth iteration with 3 violations (15:15).
 
-Neither top has reached its sign-off run. The runs end with the session.
+Both ECO stages stopped in their repair sessions, the final top's first round at 15:39 and the base top's second at 15:49, on the same error (the base top's lines):
+
+.. code-block:: text
+
+   eco: 18 clock pins matching u_rebuild.rbm_row*/CLK repaired with 25 ps more hold margin
+   [ERROR FLW-0955] eco: no timing pin for the copied clock's load u_crossbar.u_member.u_stage.skid_data\[126\]$_DFF_P_/CLK
+   Error: eco.tcl, 620 FLW-0955
+   make[1]: *** [Makefile:345: top-eco] Error 1
+
+So ``make signoff`` ended with a failure in both revisions, after the slices' sign-off runs and before the tops' (``umber_rrs-V: make top-eco failed, so the top's sign-off run and the checks after it did not run``). This record's earlier update had both stages still running, which was wrong: their logs had already stopped.
+
+Second pass
+-----------
+
+Each round's clock step copies the buffer of a slow leaf beside its far registers, and since commit 1f87b71 the registers moved to a copy get 30 ps more hold margin. The step keeps their clock pins by their odb names, which for a bit of a Yosys register keep the escapes of its brackets (``skid_data\[126\]$_DFF_P_``). eco.tcl escaped the brackets of each name once more before ``get_pins``, so no pin matched. The base top's first round had copied no clock buffer, and no earlier top round had run with that margin, so the line had not met such a name before. On the base top's database the old lookup finds no pin and the new one, which escapes only bare brackets, finds the register's clock pin. Commit 154a360 mends it.
+
+The round keys cover eco.tcl, so every ECO round of both levels would have run again. The fixed line runs only for registers moved to a copied clock buffer, and the logs of all four slice rounds and of the base top's first round have none (``eco: 0 clock buffers added for 0 leaves``, or copies that drive only clock buffers), so those rounds give the same result with the fixed script. Their ``round.key`` files and the slices' stage digests were written again with the Makefile's own key function, after it had given back the old keys from the old script. The clone was pulled to 154a360 and ``make signoff VARIANT=V SIGNOFF_ARGS=--record`` started again in both revisions at 17:33. The base top's first round was kept and judged again with the same figures, and its second round started.
+
+At 17:41 the kernel killed the final top's first round in its detailed route (18 GB at 80% of the first pass) when the machine's 47 GB ran out, with the base top's second round routing beside it and both slices' sign-off runs compiling their testbenches. A 24 GB swap file was added to the machine (outside the project). The final revision's ``make signoff`` then waited only on its slice's sign-off run, which had passed 13 checks in 66 minutes on the loaded machine. That run was stopped, since the first pass had signed off the same slice database, and the final revision's ``make signoff`` was started again at 18:40, so that the slice's sign-off run went beside the top's ECO stage again.
+
+Base top ECO stage, second pass
+-------------------------------
+
+The first round was kept. Each later round read the extraction of the round before it, so the figures below are the judge's, on each round's own extraction and route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repair before the route
+     - Route
+     - Setup at SS
+     - Hold at FF
+     - Slew
+   * - 1 (slew, first pass)
+     - 53 drivers resized, chains on the nets still over 288 ps
+     - 0 violations
+     - +28.5 ps
+     - -8.3 ps
+     - 13 pins over
+   * - 2 (slew)
+     - 1 clock buffer copied, 6 buffers in 5 chains, 10 hold buffers; 92 nets
+     - 0 violations
+     - +27.9 ps
+     - -12.1 ps
+     - clean
+   * - 3 (setup)
+     - 4 hold buffers; 23 nets
+     - 0 violations
+     - -6.9 ps
+     - +4.7 ps
+     - clean
+   * - 4 (last slew)
+     - 85 buffers in 66 chains, 4 hold buffers; 574 nets
+     - 0 violations after 19 passes
+     - +13.1 ps
+     - -0.6 ps
+     - clean
+   * - 5 (last slew, the stage's result)
+     - 16 buffers in 14 chains, 11 hold buffers; 164 nets
+     - 0 violations after 14 passes
+     - +11.5 ps
+     - +2.8 ps
+     - 1 pin at 346.6 ps
+
+Every hold miss of rounds 1, 2 and 4 ends at a register of the crossbar's member stage (``u_crossbar.u_member.u_stage.skid_data``), which is clocked through its clock gate ``u_skid_gate`` and a gated branch of the tree. Read on round 2's database at FF, its clock arrives at 474.3 ps by the early path, against 381.1 ps at the soft port's output register that launches the scan path into it:
+
+.. code-block:: text
+
+   332.2 ^ clkbuf_leaf_3_core_clk_centre_arm_net_0/Y (BUFx24_ASAP7_75t_L)
+   380.1 ^ u_crossbar.u_member.u_stage.u_skid_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+   396.9 ^ clkbuf_0_u_crossbar.u_member.u_stage.skid_clock/Y (BUFx24_ASAP7_75t_L)
+   418.6 ^ clkbuf_2_1_0_u_crossbar.u_member.u_stage.skid_clock/Y (BUFx24_ASAP7_75t_L)
+   474.2 ^ eco_clock_buffer_0/Y (BUFx24_ASAP7_75t_L)
+   474.3 ^ u_crossbar.u_member.u_stage.skid_data[124]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The second round copied that leaf's buffer (``eco_clock_buffer_0``) beside ``skid_data[124]`` and ``[126]``, which made their clock about 10 ps later, and its hold repair, which judges the copy's nets by placement estimates, added no buffer on the scan path into ``skid_data[124]``, although those pins had 30 ps more margin. After the route that path missed by 12.1 ps. The third round repaired it from the routed extraction. In the fourth round's result the worst path is ``u_slice2/dsp_data[125]`` into ``skid_data[126]/D`` (-0.6 ps, capture clock 550.4 ps). The fifth round (20:17 to 21:11) repaired it. Its judge found one pin over the slew limit by the flow's own extraction (``_24749_/A1``, 346.6 ps against 320 ps), so the round was not clean, and as the stage is written its result is the stage's and sign-off decides.
+
+Final top ECO stage
+-------------------
+
+The first round ran from 18:42 to 20:09. Before its route it copied 2 clock buffers for one leaf, put 88 buffers in 57 chains and 225 hold buffers, and routed 1,133 nets. Its threshold voltage pass took setup from -76.6 to +17.2 ps, and hold from -32.7 to -24.5 ps at FF, with 1 pin over the slew limit, so it was not clean. The second round (20:10 to 21:02) added 9 hold buffers and 6 buffers in 4 chains, routed 84 nets to 0 violations, and was clean, so it ended the stage:
+
+.. code-block:: text
+
+   eco_judge: slow hold 13.7 ps
+   eco_judge: fast hold 5.0 ps
+   eco_judge: 0 pins over the slew limit
+   eco_judge: slow setup 17.1 ps
+   eco_judge: 0 routing violations in 5_route_drc.rpt
+   eco_judge: clean, the rounds after this one are left out
+
+.. figure:: images/umber_rrs-final-r16-eco.png
+
+   Final top of r16 after its ECO stage.

@@ -101,7 +101,7 @@ The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), 
 | `make slice-clocks`, `make top-clocks` | Insertion delay by group of sinks (registers, SRAMs and slices) at both corners. |
 | `make flat-timing` | Setup and hold across both levels in both modes, from the final netlists and per-corner parasitics that the two `signoff run`s wrote (run it after them). |
 | `make flat-timing-bad` | The flat timing check's own bad case: the top's parasitics without one net, which must fail. |
-| `make slice-eco`, `make top-eco` | Timing repair on a level's routed database, in `build/<level>_eco`, whose result the views, the top and sign-off take: two rounds on the slice. On the top, up to five rounds, ending at the first that is clean by its own extraction and route (`flow/scripts/eco_judge.tcl`): the first, second, fourth and fifth repair hold and slew before their routes (slew chains of at most 70 um, also for a long net whose driver was resized, the last two counting pins over 80% of the limit) and setup and hold after them by threshold voltage alone, and the third repairs setup before its route. The fifth round's result is the stage's, whatever its judge finds. Every top round repairs the hold of the clock pins in `TOP_HOLD_EXTRA` (the rebuild engine's `rbm_row` registers) with 25 ps more margin, and on both levels registers moved to a copied clock buffer get 30 ps more (`ECO_COPY_HOLD_EXTRA`). A round whose folder holds its result and the key of its start database, scripts, constraints and settings (`round.key`) is kept, so a stopped stage goes on from its first unfinished round. |
+| `make slice-eco`, `make top-eco` | Timing repair on a level's routed database, in `build/<level>_eco`, whose result the views, the top and sign-off take: two rounds on the slice. On the top, up to six rounds, ending at the first that is clean by its own extraction and route (`flow/scripts/eco_judge.tcl`): the first, second, fourth, fifth and sixth repair hold and slew before their routes (slew chains of at most 70 um, also for a long net whose driver was resized, the last three counting pins over 80% of the limit) and setup and hold after them by threshold voltage alone, and the third repairs setup before its route. The fifth round's result is the stage's unless the sixth, on its result, is clean. Every top round repairs the hold of the clock pins in `TOP_HOLD_EXTRA` (the rebuild engine's `rbm_row` registers) with 25 ps more margin, and on both levels registers moved to a copied clock buffer get 30 ps more (`ECO_COPY_HOLD_EXTRA`). A round whose folder holds its result and the key of its start database, scripts, constraints and settings (`round.key`) is kept, so a stopped stage goes on from its first unfinished round. |
 | `make top-eco-hold` | For a top routed before commit a980fa5 only, outside `make signoff`: one more top ECO round from the stage's result that repairs hold at the clock pins of `TOP_HOLD_EXTRA` with extra margin, followed by the last slew round if it is not clean (`make top-eco-hold-slew`); its result replaces the stage's only when clean. Since a980fa5 every round of `make top-eco` takes that margin. |
 | `make VARIANT=final ...` | Any target for the final revision, built in `build/final` with `UMBER_FINAL` defined and the base revision's pins. |
 | `make slice-grt`, `make top-grt` | A level through its clock tree and global route, where a change is judged before detailed routing. |

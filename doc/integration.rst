@@ -162,4 +162,4 @@ The pin order of each level is written from its repaired routed database by ``fl
 Known misses
 ------------
 
-Of the current RTL both revisions' slices have passed sign-off and neither top has, and no hand-off view of it has been written. On the RTL before it both slices and the final revision's top passed sign-off and the base revision's top did not, and the final revision's flat timing across both levels missed hold by 5.5 ps at FF on four paths from slice 3's ``rbq_row`` outputs into the rebuild engine's ``rbm_row`` registers, which the top's sign-off run, timed by the slice's views, passed. The views therefore read these paths at least 9.6 ps more optimistic than flat timing, and the top's ECO stage now repairs their hold with 25 ps more margin. These misses stand in the project's pending list and the README with their causes. Both levels' timing views rest on the typical-only SRAM models and are estimates where an arc passes through an SRAM.
+Both slices and the final revision's top pass sign-off. The base revision's top fails sign-off on one pin's slew (346.6 ps against 320 ps at SS, on a 121 um net driven by a BUFx2), and every other check of it passes. Flat timing across both levels misses in both revisions: the base by 3.5 ps of hold at FF into the crossbar member stage's ``skid_data`` registers from slice 2's link, and the final by 1.7 ps of setup at SS on a path from slice 0's dispatch registers through the arbiter's request logic back into slice 0's dispatch clock gate. The top's sign-off run, timed by the slice's views, reads these paths at +1.0 ps of hold and +16.4 ps of setup at worst, so the views read these paths at least 4.5 and 18.1 ps more optimistic than flat timing. These misses stand in the project's pending list and the README with their causes. Both levels' timing views rest on the typical-only SRAM models and are estimates where an arc passes through an SRAM.

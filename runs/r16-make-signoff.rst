@@ -169,3 +169,55 @@ The first round ran from 18:42 to 20:09. Before its route it copied 2 clock buff
 .. figure:: images/umber_rrs-final-r16-eco.png
 
    Final top of r16 after its ECO stage.
+
+Sign-off and the project's checks
+---------------------------------
+
+Both ``make signoff`` runs ended with a failure, from their own checks and, in the base revision, from the top's sign-off run. Their sign-off results:
+
+.. code-block:: text
+
+   SIGNOFF PASS umber_slice-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   FAIL  electrical   11 of 13 items passed, 132 s
+           fail slew/func/SS: 1 pins over; worst _24749_/A1 0.3466 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst _24749_/A1 0.3466 ns (at most 0.32)
+   SIGNOFF FAIL umber_rrs-base (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS umber_slice-final: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS umber_rrs-final: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The failing pin ``_24749_/A1`` reads 310.9 ps at TT and 292.8 ps at FF. It is the far end of net7576, which the buffer ``place7586`` (BUFx2_ASAP7_75t_SL, at x = 400.8 um) drives from 121 um away; the fifth round's threshold voltage pass swapped one driver for slew and left this pin over the limit. The base top's sign-off run read setup at +11.5 ps and hold at +1.0 ps, and the final top's at +16.4 ps and +4.5 ps. ``--record`` wrote every level's rows of runs/signoff.csv; the slices' figures did not change.
+
+Flat timing (``make flat-timing``, worst slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - func, SS setup / hold
+     - func, FF setup / hold
+     - shift, SS setup / hold
+     - shift, FF setup / hold
+   * - base
+     - +11.5 / +17.4
+     - +401.4 / **-3.5**
+     - +404.9 / +26.0
+     - +745.9 / +5.3
+   * - final
+     - **-1.7** / +5.0
+     - +391.7 / +5.0
+     - +434.2 / +24.7
+     - +733.9 / +5.1
+
+The base revision's miss is ``u_slice2/u_dispatch.dsp_data[123]`` into ``u_crossbar.u_member.u_stage.skid_data[124]/D``, whose clock arrives through the member stage's clock gate and ``eco_clock_buffer_0`` at 553.0 ps, against 410.5 ps at the launching register inside slice 2. The final revision's miss runs from ``u_slice0/u_dispatch.main_entry[5]`` out of slice 0, through the top's request logic (``place8135``, ``place8134``, ``_19123_`` to ``_19128_``) and back into slice 0 through a hold buffer on its input (``u_slice0/hold5813``, 128.5 ps) to the enable of ``u_dispatch.u_main_gate``. Both stand in signoff/pending.
+
+The scan shift simulations passed at all four levels (slices eight chains of 523 to 524 and of 557 to 558, tops nine chains with 5,184 and 5,468 shift cycles), the four-state reset simulation passed in both revisions (223 cycles), and the clock reports of both levels were written. ``make compare-revisions`` then passed (``umber_slice: compare_revisions: PASS, 760 pins, 6 macros``, ``umber_rrs: compare_revisions: PASS, 2826 pins, 6 macros``).
+
+Hand-off
+--------
+
+``make handoff VARIANT=base`` ran from r16's databases in 5 minutes and wrote all thirteen files of each level (at the top ``umber_rrs.gds``, ``.lef``, ``_slow.lib``, ``_typical.lib``, ``_fast.lib``, ``.v``, ``.pg.v``, three SPEF files, ``_func.sdc``, ``_shift.sdc`` and ``.pins`` with 2,826 pins). The top's views were written from the fifth ECO round's database, which is not signed off. ``write_timing_model`` raised no ORD-2018 at any corner (each corner's run raised 2,848 check values by the derates), and the new Liberty clock check passed at every corner:
+
+.. code-block:: text
+
+   liberty_clocks: 1 ahb_* pins without a timing group: ahb_htrans[0]
+   liberty_clocks: PASS, 89 of 90 ahb_* pins timed by 144 groups, all on hclk, in .../umber_rrs_fast.lib

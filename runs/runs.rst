@@ -447,13 +447,13 @@ Every run that decided something, newest last. Slack is the worst setup slack at
      - not read
      - not measured
    * - r16
-     - 52ec7ac (``make signoff`` as committed, both revisions from a clean clone), RTL of 11d2dd2
+     - 52ec7ac, then 3a3ee70 from the second pass (``make signoff`` as committed, both revisions from one clean clone), RTL of 11d2dd2
      - both
-     - slices: SIGNOFF PASS both, with the figures of r15 (base) and r14 (final); base top: routed (11 violations), ECO round 1 not clean by its judge, round 2 running; final top: routed (3 violations), ECO round 1 running; runs end with the session
-     - +28.5 base top after ECO round 1 (judge)
+     - sign-off of all four levels: SIGNOFF PASS ``umber_slice-base``, ``umber_slice-final`` and ``umber_rrs-final``; ``umber_rrs-base`` fails electrical on one pin (346.6 ps against 320 ps) after its fifth ECO round; flat timing misses in both revisions (base hold -3.5 ps, final setup -1.7 ps); scan shift and reset simulations pass; ``make compare-revisions`` passes
+     - +11.5 base top, +16.4 final top (sign-off)
      - not read
-     - -8.3 base top after ECO round 1 (judge)
+     - +1.0 base top, +4.5 final top (sign-off)
      - 0 both tops
-     - 0 after the base top's ECO round 1
-     - 21,942 and 23,867 slices at synthesis
+     - 0 all four levels (sign-off routing)
+     - 21,942 and 23,867 slices, 18,365 and 19,157 tops at synthesis
      - not measured

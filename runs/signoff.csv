@@ -5,19 +5,19 @@ umber_rrs-base,bench_member_wait_under_traffic_cycles,1253
 umber_rrs-base,bench_port_turnaround_cycles,6
 umber_rrs-base,bench_sense_wait_under_traffic_cycles,6349
 umber_rrs-base,bench_soft_codeword_cycles,432
-umber_rrs-base,cell_area_um2,3429.41
+umber_rrs-base,cell_area_um2,3466.82
 umber_rrs-base,core_area_um2,86315
 umber_rrs-base,die_area_um2,87276.6
 umber_rrs-base,excepted_endpoints,738
 umber_rrs-base,exceptions,10
-umber_rrs-base,hold_slack_ns,0.005141
+umber_rrs-base,hold_slack_ns,0.000977
 umber_rrs-base,max_delays_ns,1.176
 umber_rrs-base,period_ns,1.176
-umber_rrs-base,power_mw,179.987
-umber_rrs-base,setup_slack_ns,0.000976
+umber_rrs-base,power_mw,179.337
+umber_rrs-base,setup_slack_ns,0.011545
 umber_rrs-base,synth_cells,18365
 umber_rrs-base,timed_endpoints,20854
-umber_rrs-base,wire_length_um,432850
+umber_rrs-base,wire_length_um,435322
 umber_rrs-final,bench_channel_hold_cycles,5
 umber_rrs-final,bench_cycles,62542
 umber_rrs-final,bench_member_wait_under_traffic_cycles,1572
@@ -26,19 +26,19 @@ umber_rrs-final,bench_port_turnaround_cycles,6
 umber_rrs-final,bench_sense_wait_under_traffic_cycles,6921
 umber_rrs-final,bench_soft_codeword_cycles,432
 umber_rrs-final,bench_urgent_rebuild_wait_cycles,2030
-umber_rrs-final,cell_area_um2,3428.24
+umber_rrs-final,cell_area_um2,3335.03
 umber_rrs-final,core_area_um2,86315
 umber_rrs-final,die_area_um2,87276.6
 umber_rrs-final,excepted_endpoints,934
 umber_rrs-final,exceptions,10
-umber_rrs-final,hold_slack_ns,0.004145
+umber_rrs-final,hold_slack_ns,0.004548
 umber_rrs-final,max_delays_ns,1.176
 umber_rrs-final,period_ns,1.176
-umber_rrs-final,power_mw,182.842
-umber_rrs-final,setup_slack_ns,0.007849
+umber_rrs-final,power_mw,182.17
+umber_rrs-final,setup_slack_ns,0.016404
 umber_rrs-final,synth_cells,19157
 umber_rrs-final,timed_endpoints,21086
-umber_rrs-final,wire_length_um,430598
+umber_rrs-final,wire_length_um,420268
 umber_slice-base,bench_channel_hold_cycles,5
 umber_slice-base,bench_cycles,66900
 umber_slice-base,bench_member_wait_under_traffic_cycles,1253

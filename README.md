@@ -6,33 +6,31 @@ Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16
 
 ## Status
 
-The RTL changed at commit 11d2dd2. A multi-sense read that waits in a slice's command slot no longer keeps credits out of the triple that it will take while the command register waits for the reread generator, so a channel that holds `rr_ready` low no longer stops the credits of the other three (interface document, Where requests meet). Every layout made before that commit is of the earlier RTL. Runs r14 and r15 signed off both slices on it, but their build folders were lost before either top's ECO stage had a result. Neither top has been signed off on the current RTL, so the design is not signed off and release 1.0 is not made. Run r16 (`runs/r16-make-signoff.rst`) runs `make signoff VARIANT=base` and `VARIANT=final` with `--record` from a clean clone of commit 52ec7ac. It signed off both slices again with their earlier figures, and both tops are in their ECO stages; the base top's first round was judged not clean and its second round runs.
+The RTL is that of commit 11d2dd2. Run r16 (`runs/r16-make-signoff.rst`) ran `make signoff VARIANT=base` and `VARIANT=final` with `SIGNOFF_ARGS=--record` from one clean clone, which started at commit 52ec7ac and was pulled to 3a3ee70 before the tops' ECO stages ran again. Between the two the flow changed only in eco.tcl (commit 154a360), and the rounds and slice stages that ran before it were kept because the fix does not touch them. Every figure of `runs/signoff.csv` is from r16.
 
-The recipes of `make signoff` parse in both revisions (`make recipe-check`, in CI), and the top's ECO stage runs its rounds in the order that the Makefile gives when a stand-in replaces the flow command (`make eco-stage-check`, in CI). On a real top the stage's first four rounds have run (r14's base top), with the Makefile from before the fourth round's judge and the fifth round were added; those two have run only with the stand-in. In r16 the stage as committed judged the base top's first round and went on to its second.
-
-`runs/signoff.csv` holds the figures of each level's last sign-off run with `--record`: the base slice's from r15 and the final slice's from r14, on the current RTL, the base top's from r12 and the final top's from r13, on earlier RTLs. No top of the current RTL has such a run.
-
-| Level and revision | Current RTL (commit 11d2dd2) | Earlier RTL (commit 40cc9c6) |
+| Level and revision | `signoff run` (r16) | Project checks (r16) |
 | --- | --- | --- |
-| `umber_slice-base` | **SIGNOFF PASS** (r15, flow of commit 0622f44, and r16 under `make signoff` at 52ec7ac with the same figures, 27 checks; setup +5.0 ps, hold +5.4 ps, port skew 34.3 ps); scan shift simulation (eight chains of 523 to 524) and the base revision's reset simulation pass | SIGNOFF PASS (r13 second pass, 27 checks; setup +5.0 ps, hold +5.3 ps, port skew 27.4 ps); scan shift and reset simulations pass |
-| `umber_rrs-base` | r16: global route with no overflow, detailed route 11 violations after 12 iterations, ECO round 1 not clean by its judge (setup +28.5 ps, hold -8.3 ps at FF, 13 pins at 322.8 to 327.8 ps against 320 ps), round 2 running at this commit; r15: global route with no overflow, build lost in its detailed route (19 violations at its tenth iteration); r14: ECO stage ended after four rounds without a clean one (last round: setup +14.8 ps, hold -2.3 ps at FF, 2 pins over the slew limit, by its own extraction), build lost before its sign-off run ended; not signed off | routed (r13); its ECO stage stopped three times on DRT-1231 and gave no result; not signed off |
-| `umber_slice-final` | **SIGNOFF PASS** (r15, flow of commit 0622f44, and r16 under `make signoff` at 52ec7ac, 27 checks; setup +3.7 ps, hold +5.0 ps, the figures of r14); the first ECO stage of r14 had failed electrical on leaf clock buffer inputs (up to 380.3 ps) | SIGNOFF PASS (r13 second pass, 27 checks; setup +4.9 ps, hold +4.9 ps, port skew 35.6 ps); scan shift and reset simulations pass |
-| `umber_rrs-final` | r16: global route with no overflow, detailed route 3 violations after 12 iterations, ECO round 1 running at this commit; r15: global route with no overflow, build lost in its detailed route; r14: first ECO round not clean (hold -32.7 ps at FF, 1 pin over the slew limit), build lost in its second round; not signed off | SIGNOFF PASS (r13, 28 checks; setup +7.8 ps, hold +4.1 ps); flat timing fails hold by 5.5 ps at FF; `make handoff` wrote every view |
+| `umber_slice-base` | **SIGNOFF PASS**, 27 checks; setup +5.0 ps, hold +5.4 ps, port skew 34.3 ps | scan shift passes (eight chains of 523 to 524) |
+| `umber_rrs-base` | SIGNOFF FAIL on electrical alone: one pin at 346.6 ps against 320 ps at SS (`_24749_/A1`); 27 checks pass; setup +11.5 ps, hold +1.0 ps | flat timing fails hold by 3.5 ps at FF in func; scan shift passes (nine chains, 5,184 shift cycles); reset simulation passes |
+| `umber_slice-final` | **SIGNOFF PASS**, 27 checks; setup +3.7 ps, hold +5.0 ps, port skew 46.2 ps | scan shift passes (eight chains of 557 to 558) |
+| `umber_rrs-final` | **SIGNOFF PASS**, 28 checks; setup +16.4 ps, hold +4.5 ps, port skew 26.1 ps | flat timing fails setup by 1.7 ps at SS in func; scan shift passes (nine chains, 5,468 shift cycles); reset simulation passes |
 
-`make handoff VARIANT=final` wrote every view of both levels of the final revision from r13's signed-off databases, and `write_timing_model` raised no ORD-2018 on that routed top; the error of run r12 was not reproduced and its cause is not known. No view of the base top has been written. In r16, with both revisions side by side on 15 cores, the base revision's `make signoff` took 1 h 15 min to the slice's views, 2 h 30 min more to the routed top and about an hour for the top's first ECO round, and the slice's sign-off run took 35 minutes beside the top's flow. A top whose ECO stage needs more than two rounds, then its sign-off run, therefore does not end within one working day of such a machine, and is signed off only when a build folder lasts into a later session.
+The design is therefore not signed off, and release 1.0 is not made. The three misses stand in `signoff/pending` with their paths. `make compare-revisions` passed on r16's databases (760 slice pins, 2,826 top pins, six macros at each level).
 
-Each figure below names the run that measured it (records in `runs/`). Those of r14 and r15 and the testbench row are of the current RTL. Run r13 used the RTL of commit 40cc9c6, and runs up to r12 the RTL before it, whose slices' sign-off figures are those of r6 and whose tops' are those of r12 unless a row names r8.
+The base top's ECO stage ran five rounds, and its fifth round's route moved one net over the slew limit. Since commit 0523b25 a sixth round of the same kind follows a fifth that is not clean, and its result is the stage's only if its own judge finds it clean. That round runs on r16's base top at this commit, with no result yet. The flat timing misses are 1.7 and 3.5 ps, inside the 4 to 6 ps by which flat timing has read the tops' paths worse than the slices' views; no ECO for them has been run.
+
+Each figure below names the run that measured it (records in `runs/`). Those of r14, r15 and r16 and the testbench row are of the current RTL. Run r13 used the RTL of commit 40cc9c6, and runs up to r12 the RTL before it, whose slices' sign-off figures are those of r6 and whose tops' are those of r12 unless a row names r8.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slice | 850 MHz (1.176 ns) at SS, uncertainty 35 ps | worst setup +5.0 ps base (r15, sign-off), +3.7 ps final (r14, sign-off) | r15, r14 |
-| Core clock, top | as above | neither top signed off on the current RTL; on earlier RTLs setup +7.8 ps final (r13, sign-off) and +0.98 ps base (r12, sign-off) | r13, r12 |
-| Hold at FF | no violation | slice +5.4 ps base (r15, sign-off), +5.0 ps final (r14, sign-off); top +4.1 ps final (r13, sign-off), base +5.1 ps in r12 (sign-off) | r15, r14, r13, r12 |
+| Core clock, slice | 850 MHz (1.176 ns) at SS, uncertainty 35 ps | worst setup +5.0 ps base, +3.7 ps final (sign-off) | r16 |
+| Core clock, top | as above | worst setup +11.5 ps base, +16.4 ps final (sign-off) | r16 |
+| Hold at FF | no violation | slice +5.4 ps base, +5.0 ps final; top +1.0 ps base, +4.5 ps final (sign-off) | r16 |
 | Hold buffers | (utilization) | slice 1,880 in r5 and r6 before the ECO stage's 107; top 2,570 at the tree, 52 at global route and 426 in the three ECO rounds (r7 and r8) | r6, r8 |
-| Flat timing across both levels | no violation | final: hold -5.5 ps at FF in func and shift, from slice 3's rbq_row registers into the rebuild engine's rbm_row registers; setup passes in all four pairs (+6.2 ps at SS in func). Base on the earlier RTL passed (setup +11.2 ps, hold +2.8 ps) | r13, r12 |
-| Port registers near the mean (design review finding 10) | within 5% of the period at every corner | slice 34.3 ps base, 46.2 ps final at SS against 58.8 (r14, sign-off); top: every port-skew item passes (sign-off; final r13, base r12) | r14, r13, r12 |
-| Clock slew | 60 ps at TT | slice 32.3 ps base, 43.8 ps final (r14, sign-off); top passes (sign-off; final r13, base r12) | r14, r13, r12 |
-| Signal slew | 320 ps | both slices pass (r14, sign-off electrical; worst 265.1 ps base, 300.6 ps final at TT); final top passed in r13, base top in r12 | r14, r13, r12 |
+| Flat timing across both levels | no violation | base: hold -3.5 ps at FF in func, from slice 2's `dsp_data[123]` into the crossbar member stage's `skid_data[124]`; final: setup -1.7 ps at SS in func, from slice 0's `main_entry[5]` through the top into slice 0's dispatch clock gate; every other pair passes | r16 |
+| Port registers near the mean (design review finding 10) | within 5% of the period at every corner | at SS against 58.8 ps: slice 34.3 ps base, 46.2 ps final; top 32.5 ps base, 26.1 ps final (sign-off) | r16 |
+| Clock slew | 60 ps at TT | slice 32.3 ps base, 43.8 ps final; top 57.0 ps base, 46.9 ps final (sign-off) | r16 |
+| Signal slew | 320 ps | slices pass (worst 314.5 ps base, 309.9 ps final at SS); final top passes (287.9 ps at SS); base top fails on one pin, 346.6 ps at SS (310.9 ps at TT) (sign-off electrical) | r16 |
 | Fabric clock | 400 MHz, asynchronous | crossing bounded by set_max_delay 1.176 ns; port skew passes | r3 |
 | Modes | func and shift | both judged by sign-off at SS, TT and FF | r6, r3 |
 | Cells per slice | about 22,000 | 21,942 base and 23,867 final at synthesis (r14), within the size check's 1.5 times 22,000 (sign-off size passes); 25,364 base routed and repaired in r6 | r14, r6 |
@@ -43,29 +41,28 @@ Each figure below names the run that measured it (records in `runs/`). Those of 
 | Channels between slices | at most 12 um | 10.03 um; 5.028 um between slice 3 and the accumulators | r4 |
 | SLVT share | at most 25% of cells | slice 13.7% base, 10.8% final; top 8.0% after the ECO stage | r6, r8 |
 | Routing layers | slice M1 to M6, top M7, power M8 and M9 | as set; no signal wire above them | r6, r3 |
-| Detailed routing | no violation | both slices pass (r14, sign-off routing); final top passed in r13, base top in r12 | r14, r13, r12 |
-| DRC and LVS | clean | both slices pass (r14, sign-off drc and lvs); final top passed in r13, base top in r12 | r14, r13, r12 |
-| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.485% base, 0.485% final (sign-off); top 1.15% VDD, 0.95% VSS with the bump sources (r8, sign-off); the final top's ir check passes (r13) | r6, r8, r13 |
+| Detailed routing | no violation | all four levels pass (sign-off routing) | r16 |
+| DRC and LVS | clean | all four levels pass (sign-off drc and lvs) | r16 |
+| Static IR drop | 3% (0.8% slice, 2.2% top) | slice 0.485% VDD, 0.428% VSS in both revisions; top 1.47% VDD, 1.33% VSS base and 1.45% VDD, 1.47% VSS final, with the bump sources (sign-off) | r16 |
 | Soft codeword at a decoder port | 432 cycles | 432 | bench |
 | Grant to first beat | at most 6 cycles | the RTL assertion holds in every bench run; port turnaround 6 cycles | bench |
 | Protocol models | pass | tag lifecycle 1,337,420 states, pipeline 420,049 states, final revision's ageing 187,694 states, no error | make model |
 | Testbench, coverage, mutants | pass | 12 of 12 runs in both revisions at commit cf7cd94, with the credit edge sweep and the stalled command path case (`sense_stall`); lines 99.70%, branches 99.65%; mutants 27 of 30 and 16 of 20 at the top (r3's check), 27 of 30 and 17 of 20 over the base slice's modules, 28 of 30 and 15 of 20 over the final slice's (sign-off) | bench, r6 |
-| Gate-level bench | pass | slice: 24 of 24 items, both revisions; top: 24 of 24 items, both revisions (sign-off) | r6, r8, r9 |
-| Four-state reset simulation | no control output unknown after reset | pass, base revision on the current RTL (223 cycles, r15); final revision on the earlier RTL (r13) | r15, r13 |
-| Scan shift, every chain | no wrong bit | pass on r15's repaired base slice (eight chains of 523 to 524 flip-flops); on the earlier RTL, pass on r13's repaired final slice (557 to 558) and final top (nine chains, 5,468 shift cycles); no top of the current RTL run yet | r15, r13 |
+| Gate-level bench | pass | slice and top, 24 of 24 items in both revisions (sign-off) | r16 |
+| Four-state reset simulation | no control output unknown after reset | pass in both revisions (223 cycles) | r16 |
+| Scan shift, every chain | no wrong bit | pass on all four routed and repaired levels: slices eight chains of 523 to 524 (base) and 557 to 558 (final), tops nine chains with 5,184 (base) and 5,468 (final) shift cycles | r16 |
 
 ## Open items and known weaknesses
 
-- The south ring kept clear of M1 to M3 round each slice is 0.3 um since commit 59c68ad, after the base top's global route of r13 stopped on one M2 gcell over capacity (24 of 23 tracks) in the port strip under slice 0. With it that top routed globally with no overflow. The final top of r13 was routed with the earlier 0.5 um ring. Run r14 is the first to route both tops with it.
-- Flat timing of r13's final revision missed hold by 5.5 ps at FF, in func and shift, on four paths from slice 3's `rbq_row` registers into the rebuild engine's `rbm_row` registers (in `signoff/pending` until r14's flat timing). The top's sign-off run, which times the slices by their views, read no hold path under +4.1 ps, and the ECO stage's extraction read the worst of them at +17.7 ps; most of the difference is in the capture clock, whose leaf buffer is driven through a net with a 230.6 ps slew at FF. Since commit a980fa5 every top ECO round repairs the hold of those registers with 25 ps more margin (`TOP_HOLD_EXTRA`). The clock net's slew itself is not repaired. `make top-eco-hold`, a separate round with that margin for a top routed before a980fa5, ran on r13's final top and was not clean; it is outside `make signoff`.
-- `make handoff` wrote every view of the final revision. The error of run r12 (ORD-2018 in `write_timing_model` on the routed top) was not reproduced on r13's final top, and its cause is not known. 
+- Flat timing of r16 misses in both revisions, by less than the 4 to 6 ps by which it has read the top's paths worse than the top's sign-off run, which times the slices by their views. The base top's miss (hold -3.5 ps) ends at the crossbar member stage's `skid_data` registers, whose clock passes the stage's clock gate, a gated branch of the tree and a buffer that the ECO stage copied, and arrives up to 140 ps after that of the registers around them. The final top's miss (setup -1.7 ps) runs from slice 0's dispatch registers through the arbiter's request logic back into slice 0's dispatch clock gate. Every top ECO round repairs the hold of the rebuild engine's `rbm_row` registers with 25 ps more margin (`TOP_HOLD_EXTRA`), which met flat timing's hold there in r16, and no such margin is set for either of these paths. `make top-eco-hold`, a separate round with that margin for a top routed before commit a980fa5, is outside `make signoff` and did not run in r16.
+- `make handoff VARIANT=base` wrote all thirteen files of both levels from r16's databases, the base top's from its fifth ECO round, which is not signed off. `write_timing_model` ran at all three corners of that top with no ORD-2018, so the error of run r12 did not come back, and its cause is still not known. In every corner's view of the top, 89 of the 90 `ahb_*` pins are timed, all on `hclk`; `ahb_htrans[0]` has no check. The final revision's hand-off ran after it (runs/r16-make-signoff.rst).
 - The three SPEF files of each level in the hand-off are identical, because the sign-off run's SS, TT and FF parasitics are identical.
-- The gate climb of commit 7cffb0a has been judged only on the base slice's clock tree by placement estimates. It also acts at the top, where no run has used it.
+- The gate climb of commit 7cffb0a has been judged only on the base slice's clock tree by placement estimates. The tops of r16 were built with it, and its effect there was not read.
 - The slices' Liberty views, written by OpenROAD's `write_timing_model`, leave the constraints' derates out and carry no slew limit, and their checks are single values at a zero input slew. Each input's setup and hold check is raised by what the derates cost its worst path inside the slice, and the top's constraints set the slew limit at the slices' pins.
 - The top's ECO rounds judge repairs by placement estimates before their routes, and a route moves the slice links' loop and long nets' slew from what the repair expected. The threshold voltage pass after the last route is exact but can only swap cells.
-- The slice's tree builder hung 20 leaf buffers of the final slice of r14 on one level-3 buffer up to 100 um away (inputs up to 380.3 ps at FF). The clock tree step itself is unchanged; since commit dcf86de the ECO stage copies the driver of any clock buffer whose input is over 250 ps beside its loads, and the final slice's ECO stage then left no pin over the limit. The base slice's ECO stage of r14 ran with the commit before, and its sign-off electrical check passed, so the next `make signoff` reruns that stage for the changed script.
-- Hold inside a slice has read 4 to 6 ps worse in flat timing than in the slice alone. The base slice of r15 holds by +5.4 ps at FF and the final slice of r14 by +5.0 ps, and flat timing of the current RTL has not run.
-- The top's ECO stage takes its fifth round's result whatever the round's judge finds, and sign-off then decides. The fourth round of the base top of r14 left hold at -2.3 ps and 2 pins over the slew limit by its own extraction. The fourth round's judge and the fifth round have run only with the stand-in flow command of `make eco-stage-check`.
+- The slice's tree builder hung 20 leaf buffers of the final slice of r14 on one level-3 buffer up to 100 um away (inputs up to 380.3 ps at FF). The clock tree step itself is unchanged; since commit dcf86de the ECO stage copies the driver of any clock buffer whose input is over 250 ps beside its loads.
+- Hold inside a slice has read 4 to 6 ps worse in flat timing than in the slice alone in earlier runs. The slices of r16 hold by +5.4 ps (base) and +5.0 ps (final) at FF alone, and flat timing of r16 found no hold miss inside a slice.
+- The top's ECO stage takes its fifth round's result unless its sixth round is clean. The base top of r16 is the first to run the fourth round's judge and the fifth round; the sixth round has run only with the stand-in flow command of `make eco-stage-check`, and on r16's base top it had no result at this commit. Each round's clock slew step can copy a leaf buffer whose nets it judges by placement estimates until the route, and the base top's hold misses after the routes of r16's rounds 1, 2 and 4 (-8.3, -12.1 and -0.6 ps) all ended at the crossbar member stage's gated clock branch, those of rounds 2 and 4 behind a buffer that round 2 had copied.
 - The ECO stage's clock slew step copies a slow leaf's buffer beside its far registers on the leaf's own input net. On the base top of r11 and r12 this left hold on scan paths into the rebuild engine's skid registers at -52.2 and -22.8 ps after the first round's route, which the next round repaired.
 - The ECO stage's detailed route stops with DRT-1231 on a scan enable pin of an untouched flip-flop in some rounds, although the pin had its access point, and in the base top's first round of r13 it stopped on slice 2's pins `ch_admit[0]` and then `rr_valid[0]`. The stage then repeats the repair session with that pin's net taken up before its route, and since commit a980fa5 with the nets of every pin of the same slice within 10 um of it. The cause inside the router is not known.
 - `make -n signoff` runs the sign-off recipe's shell line, because it calls `make`, and so starts the slice's sign-off run and empties its folder.

@@ -221,3 +221,30 @@ Hand-off
 
    liberty_clocks: 1 ahb_* pins without a timing group: ahb_htrans[0]
    liberty_clocks: PASS, 89 of 90 ahb_* pins timed by 144 groups, all on hclk, in .../umber_rrs_fast.lib
+
+``make handoff VARIANT=final`` then wrote all thirteen files of each level from the signed-off databases, with the same result of the Liberty clock check (89 of 90 ``ahb_*`` pins timed, all on ``hclk``).
+
+Sixth round on the base top
+---------------------------
+
+Commit 5b383a8 adds a sixth round of the same kind after a fifth that is not clean. It was run on the base top's fifth round with the Makefile's own round and judge functions (21:37 to 22:35), beside the sign-off runs above. Before its route it copied one clock buffer, put 4 buffers in 3 chains and 23 hold buffers, and routed 125 nets; the route stopped at its 25th pass with one violation. Its judge:
+
+.. code-block:: text
+
+   eco_judge: fast hold 0.3 ps
+   eco_judge: 0 pins over the slew limit
+   eco_judge: slow setup 30.5 ps
+   eco_judge: 1 routing violations in 5_route_drc.rpt
+   eco_judge: not clean (fast hold 0.3 ps, 1 routing violations), the next round runs
+
+   violation type: Metal Spacing
+           srcs: obstruction:  obstruction:  obstruction:  net:fail_record\[16\]
+           bbox = (290.4840, 111.5240) - (290.5020, 111.5410) on Layer M3
+
+As the stage is written, the fifth round's result stays, so ``make signoff VARIANT=base`` was not run again. Its last line in the log reads ``not clean ... the next round runs``, because the judge's message does not know that the sixth round is the last.
+
+Open after this run
+-------------------
+
+- The base top's slew pin, and flat timing in both revisions, stand in signoff/pending.
+- Release 1.0 is not made.

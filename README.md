@@ -17,7 +17,7 @@ The RTL is that of commit 11d2dd2. Run r16 (`runs/r16-make-signoff.rst`) ran `ma
 
 The design is therefore not signed off, and release 1.0 is not made. The three misses stand in `signoff/pending` with their paths. `make compare-revisions` passed on r16's databases (760 slice pins, 2,826 top pins, six macros at each level).
 
-The base top's ECO stage ran five rounds, and its fifth round's route moved one net over the slew limit. Since commit 0523b25 a sixth round of the same kind follows a fifth that is not clean, and its result is the stage's only if its own judge finds it clean. That round runs on r16's base top at this commit, with no result yet. The flat timing misses are 1.7 and 3.5 ps, inside the 4 to 6 ps by which flat timing has read the tops' paths worse than the slices' views; no ECO for them has been run.
+The base top's ECO stage ran five rounds, and its fifth round's route moved one net over the slew limit. Since commit 5b383a8 a sixth round of the same kind follows a fifth that is not clean, and its result is the stage's only if its own judge finds it clean. That round ran on r16's base top with the Makefile's own round function: it met slew and setup (+30.5 ps) and held at +0.3 ps at FF, but its route ended with one M3 spacing violation (net `fail_record[16]` against an obstruction at x = 290.5 um, y = 111.5 um), so it is not clean and the fifth round stays the stage's result. `make signoff VARIANT=base` has not run again with that round. The flat timing misses are 1.7 and 3.5 ps, inside the 4 to 6 ps by which flat timing has read the tops' paths worse than the slices' views; no ECO for them has been run.
 
 Each figure below names the run that measured it (records in `runs/`). Those of r14, r15 and r16 and the testbench row are of the current RTL. Run r13 used the RTL of commit 40cc9c6, and runs up to r12 the RTL before it, whose slices' sign-off figures are those of r6 and whose tops' are those of r12 unless a row names r8.
 
@@ -55,14 +55,14 @@ Each figure below names the run that measured it (records in `runs/`). Those of 
 ## Open items and known weaknesses
 
 - Flat timing of r16 misses in both revisions, by less than the 4 to 6 ps by which it has read the top's paths worse than the top's sign-off run, which times the slices by their views. The base top's miss (hold -3.5 ps) ends at the crossbar member stage's `skid_data` registers, whose clock passes the stage's clock gate, a gated branch of the tree and a buffer that the ECO stage copied, and arrives up to 140 ps after that of the registers around them. The final top's miss (setup -1.7 ps) runs from slice 0's dispatch registers through the arbiter's request logic back into slice 0's dispatch clock gate. Every top ECO round repairs the hold of the rebuild engine's `rbm_row` registers with 25 ps more margin (`TOP_HOLD_EXTRA`), which met flat timing's hold there in r16, and no such margin is set for either of these paths. `make top-eco-hold`, a separate round with that margin for a top routed before commit a980fa5, is outside `make signoff` and did not run in r16.
-- `make handoff VARIANT=base` wrote all thirteen files of both levels from r16's databases, the base top's from its fifth ECO round, which is not signed off. `write_timing_model` ran at all three corners of that top with no ORD-2018, so the error of run r12 did not come back, and its cause is still not known. In every corner's view of the top, 89 of the 90 `ahb_*` pins are timed, all on `hclk`; `ahb_htrans[0]` has no check. The final revision's hand-off ran after it (runs/r16-make-signoff.rst).
+- `make handoff VARIANT=base` wrote all thirteen files of both levels from r16's databases, the base top's from its fifth ECO round, which is not signed off. `write_timing_model` ran at all three corners of that top with no ORD-2018, so the error of run r12 did not come back, and its cause is still not known. In every corner's view of the top, 89 of the 90 `ahb_*` pins are timed, all on `hclk`; `ahb_htrans[0]` has no check. `make handoff VARIANT=final` wrote every file of both levels too, with the same result of the Liberty clock check.
 - The three SPEF files of each level in the hand-off are identical, because the sign-off run's SS, TT and FF parasitics are identical.
 - The gate climb of commit 7cffb0a has been judged only on the base slice's clock tree by placement estimates. The tops of r16 were built with it, and its effect there was not read.
 - The slices' Liberty views, written by OpenROAD's `write_timing_model`, leave the constraints' derates out and carry no slew limit, and their checks are single values at a zero input slew. Each input's setup and hold check is raised by what the derates cost its worst path inside the slice, and the top's constraints set the slew limit at the slices' pins.
 - The top's ECO rounds judge repairs by placement estimates before their routes, and a route moves the slice links' loop and long nets' slew from what the repair expected. The threshold voltage pass after the last route is exact but can only swap cells.
 - The slice's tree builder hung 20 leaf buffers of the final slice of r14 on one level-3 buffer up to 100 um away (inputs up to 380.3 ps at FF). The clock tree step itself is unchanged; since commit dcf86de the ECO stage copies the driver of any clock buffer whose input is over 250 ps beside its loads.
 - Hold inside a slice has read 4 to 6 ps worse in flat timing than in the slice alone in earlier runs. The slices of r16 hold by +5.4 ps (base) and +5.0 ps (final) at FF alone, and flat timing of r16 found no hold miss inside a slice.
-- The top's ECO stage takes its fifth round's result unless its sixth round is clean. The base top of r16 is the first to run the fourth round's judge and the fifth round; the sixth round has run only with the stand-in flow command of `make eco-stage-check`, and on r16's base top it had no result at this commit. Each round's clock slew step can copy a leaf buffer whose nets it judges by placement estimates until the route, and the base top's hold misses after the routes of r16's rounds 1, 2 and 4 (-8.3, -12.1 and -0.6 ps) all ended at the crossbar member stage's gated clock branch, those of rounds 2 and 4 behind a buffer that round 2 had copied.
+- The top's ECO stage takes its fifth round's result unless its sixth round is clean. The base top of r16 is the first to run the fourth round's judge and the fifth round; the sixth round ran once, on that top (not clean, one route violation), and otherwise only with the stand-in flow command of `make eco-stage-check`. Each round's clock slew step can copy a leaf buffer whose nets it judges by placement estimates until the route, and the base top's hold misses after the routes of r16's rounds 1, 2 and 4 (-8.3, -12.1 and -0.6 ps) all ended at the crossbar member stage's gated clock branch, those of rounds 2 and 4 behind a buffer that round 2 had copied.
 - The ECO stage's clock slew step copies a slow leaf's buffer beside its far registers on the leaf's own input net. On the base top of r11 and r12 this left hold on scan paths into the rebuild engine's skid registers at -52.2 and -22.8 ps after the first round's route, which the next round repaired.
 - The ECO stage's detailed route stops with DRT-1231 on a scan enable pin of an untouched flip-flop in some rounds, although the pin had its access point, and in the base top's first round of r13 it stopped on slice 2's pins `ch_admit[0]` and then `rr_valid[0]`. The stage then repeats the repair session with that pin's net taken up before its route, and since commit a980fa5 with the nets of every pin of the same slice within 10 um of it. The cause inside the router is not known.
 - `make -n signoff` runs the sign-off recipe's shell line, because it calls `make`, and so starts the slice's sign-off run and empties its folder.

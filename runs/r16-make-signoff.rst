@@ -241,7 +241,20 @@ Commit 5b383a8 adds a sixth round of the same kind after a fifth that is not cle
            srcs: obstruction:  obstruction:  obstruction:  net:fail_record\[16\]
            bbox = (290.4840, 111.5240) - (290.5020, 111.5410) on Layer M3
 
-As the stage is written, the fifth round's result stays, so ``make signoff VARIANT=base`` was not run again. Its last line in the log reads ``not clean ... the next round runs``, because the judge's message does not know that the sixth round is the last.
+As the stage is written, the fifth round's result stays. The judge's last line reads ``not clean ... the next round runs``, because its message does not know that the sixth round is the last.
+
+``make signoff VARIANT=base SIGNOFF_ARGS=--record`` then ran again in the clone pulled to ef95259 (22:38 to 00:01), with the stage's digest removed so that the stage's changed recipe ran. Every round was kept by its key and judged again, and the stage ended as committed:
+
+.. code-block:: text
+
+   /var/cache/.../build/umber_rrs_eco6: kept, its start and settings are unchanged
+   eco_judge: not clean (fast hold 0.3 ps, 1 routing violations), the next round runs
+   umber_rrs: the sixth ECO round is not clean, the fifth round's result stays
+   SIGNOFF PASS umber_slice-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   OPEN  electrical   11 of 13 items passed, 107 s
+   SIGNOFF OPEN umber_rrs-base (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures equal those of the second pass, so runs/signoff.csv did not change. Flat timing read the same four pairs (hold -3.5 ps at FF in func), both scan shift simulations and the reset simulation passed again, and ``make signoff`` ended with a failure from flat timing.
 
 Open after this run
 -------------------

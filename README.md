@@ -17,7 +17,7 @@ The RTL is that of commit 11d2dd2. Run r16 (`runs/r16-make-signoff.rst`) ran `ma
 
 The design is therefore not signed off, and release 1.0 is not made. The three misses stand in `signoff/pending` with their paths. `make compare-revisions` passed on r16's databases (760 slice pins, 2,826 top pins, six macros at each level).
 
-The base top's ECO stage ran five rounds, and its fifth round's route moved one net over the slew limit. Since commit 5b383a8 a sixth round of the same kind follows a fifth that is not clean, and its result is the stage's only if its own judge finds it clean. That round ran on r16's base top with the Makefile's own round function: it met slew and setup (+30.5 ps) and held at +0.3 ps at FF, but its route ended with one M3 spacing violation (net `fail_record[16]` against an obstruction at x = 290.5 um, y = 111.5 um), so it is not clean and the fifth round stays the stage's result. `make signoff VARIANT=base` has not run again with that round. The flat timing misses are 1.7 and 3.5 ps, inside the 4 to 6 ps by which flat timing has read the tops' paths worse than the slices' views; no ECO for them has been run.
+The base top's ECO stage ran five rounds, and its fifth round's route moved one net over the slew limit. Since commit 5b383a8 a sixth round of the same kind follows a fifth that is not clean, and its result is the stage's only if its own judge finds it clean. That round ran on r16's base top with the Makefile's own round function: it met slew and setup (+30.5 ps) and held at +0.3 ps at FF, but its route ended with one M3 spacing violation (net `fail_record[16]` against an obstruction at x = 290.5 um, y = 111.5 um), so it is not clean and the fifth round stays the stage's result. `make signoff VARIANT=base` then ran again at commit ef95259 with the stage's rounds kept: the sixth round was judged not clean by the stage itself, and every figure above came out the same, with the base top's electrical miss now reported as open (`SIGNOFF OPEN`) because it stands in `signoff/pending`. The flat timing misses are 1.7 and 3.5 ps, inside the 4 to 6 ps by which flat timing has read the tops' paths worse than the slices' views; no ECO for them has been run.
 
 Each figure below names the run that measured it (records in `runs/`). Those of r14, r15 and r16 and the testbench row are of the current RTL. Run r13 used the RTL of commit 40cc9c6, and runs up to r12 the RTL before it, whose slices' sign-off figures are those of r6 and whose tops' are those of r12 unless a row names r8.
 
@@ -99,7 +99,7 @@ The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), 
 | `make flat-timing` | Setup and hold across both levels in both modes, from the final netlists and per-corner parasitics that the two `signoff run`s wrote (run it after them). |
 | `make flat-timing-bad` | The flat timing check's own bad case: the top's parasitics without one net, which must fail. |
 | `make slice-eco`, `make top-eco` | Timing repair on a level's routed database, in `build/<level>_eco`, whose result the views, the top and sign-off take: two rounds on the slice. On the top, up to six rounds, ending at the first that is clean by its own extraction and route (`flow/scripts/eco_judge.tcl`): the first, second, fourth, fifth and sixth repair hold and slew before their routes (slew chains of at most 70 um, also for a long net whose driver was resized, the last three counting pins over 80% of the limit) and setup and hold after them by threshold voltage alone, and the third repairs setup before its route. The fifth round's result is the stage's unless the sixth, on its result, is clean. Every top round repairs the hold of the clock pins in `TOP_HOLD_EXTRA` (the rebuild engine's `rbm_row` registers) with 25 ps more margin, and on both levels registers moved to a copied clock buffer get 30 ps more (`ECO_COPY_HOLD_EXTRA`). A round whose folder holds its result and the key of its start database, scripts, constraints and settings (`round.key`) is kept, so a stopped stage goes on from its first unfinished round. |
-| `make top-eco-hold` | For a top routed before commit a980fa5 only, outside `make signoff`: one more top ECO round from the stage's result that repairs hold at the clock pins of `TOP_HOLD_EXTRA` with extra margin, followed by the last slew round if it is not clean (`make top-eco-hold-slew`); its result replaces the stage's only when clean. Since a980fa5 every round of `make top-eco` takes that margin. |
+| `make top-eco-hold` | For a top routed before commit a980fa5 only, outside `make signoff`: one more top ECO round from the stage's result that repairs hold at the clock pins of `TOP_HOLD_EXTRA` with extra margin, followed by the last slew round if it is not clean (`make top-eco-hold-slew`); its result replaces the stage's only when clean. Since a980fa5 every round of `make top-eco` takes that margin. It has run once, at commit 44509d4, on r13's final top (`runs/r13-credit-mark-rebuild.rst`). |
 | `make VARIANT=final ...` | Any target for the final revision, built in `build/final` with `UMBER_FINAL` defined and the base revision's pins. |
 | `make slice-grt`, `make top-grt` | A level through its clock tree and global route, where a change is judged before detailed routing. |
 | `make compare-revisions` | Outline, pins and macros of the two revisions' routed databases at both levels; `make compare-revisions-bad` is its own bad case. |

@@ -11,7 +11,7 @@ The RTL is that of commit 11d2dd2. Run r16 (`runs/r16-make-signoff.rst`) ran `ma
 | Level and revision | `signoff run` (r16) | Project checks (r16) |
 | --- | --- | --- |
 | `umber_slice-base` | **SIGNOFF PASS**, 27 checks; setup +5.0 ps, hold +5.4 ps, port skew 34.3 ps | scan shift passes (eight chains of 523 to 524) |
-| `umber_rrs-base` | SIGNOFF FAIL on electrical alone: one pin at 346.6 ps against 320 ps at SS (`_24749_/A1`); 27 checks pass; setup +11.5 ps, hold +1.0 ps | flat timing fails hold by 3.5 ps at FF in func; scan shift passes (nine chains, 5,184 shift cycles); reset simulation passes |
+| `umber_rrs-base` | not signed off: electrical fails on one pin at 346.6 ps against 320 ps at SS (`_24749_/A1`), SIGNOFF OPEN with that miss in `signoff/pending`; 27 checks pass; setup +11.5 ps, hold +1.0 ps | flat timing fails hold by 3.5 ps at FF in func; scan shift passes (nine chains, 5,184 shift cycles); reset simulation passes |
 | `umber_slice-final` | **SIGNOFF PASS**, 27 checks; setup +3.7 ps, hold +5.0 ps, port skew 46.2 ps | scan shift passes (eight chains of 557 to 558) |
 | `umber_rrs-final` | **SIGNOFF PASS**, 28 checks; setup +16.4 ps, hold +4.5 ps, port skew 26.1 ps | flat timing fails setup by 1.7 ps at SS in func; scan shift passes (nine chains, 5,468 shift cycles); reset simulation passes |
 

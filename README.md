@@ -2,7 +2,7 @@
 
 Umber-RRS is the read-recovery escalation sequencer and decoder dispatch of a 16-channel enterprise SSD controller, in ASAP7 at 850 MHz. Four identical hardened slices (`umber_slice`) each stage the read data of four NAND channels and escalate a codeword that fails to decode from hard decode through shifted-threshold rereads and a multi-sense soft read to die-parity rebuild. The top (`umber_rrs`) holds the dispatch arbiter, a tag-matched crossbar to six external LDPC decoders, status return, the rebuild XOR engine and the AHB-Lite configuration port. The design has 26 SRAMs.
 
-![Base top after its ECO stage in run r12: four slices along the south edge, the crossbar band at the north, the accumulators at the east end](runs/images/umber_rrs-base-r12-eco.png)
+![Final top after its ECO stage in run r16: four slices along the south edge, the crossbar band at the north, the accumulators at the east end](runs/images/umber_rrs-final-r16-eco.png)
 
 ## Status
 
